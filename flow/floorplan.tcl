@@ -75,9 +75,16 @@ set channel 20.0
 set spine_centre [snap [expr {($core_left + $core_right) / 2.0}] 0.054]
 set page0_x [expr {$spine_centre - $channel / 2.0 - $bank_width}]
 set page1_x [expr {$spine_centre + $channel / 2.0}]
-set spine_bottom [on_track [expr {$core_top - 4 * $bank_height}]]
+
+# The lowest read-data pin (rd_out[0] on M4) lies 0.048 um above a bank's lower edge, while the
+# bank below blocks M4 up to its top edge. That blockage counts as wide metal, which needs
+# 0.072 um to a minimum-width wire, so abutting banks left each rd_out[0] in a spacing
+# violation (6 of the 7 left by the router in run B-3). Two M4 tracks between the banks of a
+# column clear it with a track to spare for the pin's access via.
+set bank_gap 0.096
+set spine_bottom [on_track [expr {$core_top - 4 * $bank_height - 3 * $bank_gap}]]
 for {set bank 0} {$bank < 4} {incr bank} {
-  set y [expr {$spine_bottom + (3 - $bank) * $bank_height}]
+  set y [expr {$spine_bottom + (3 - $bank) * ($bank_height + $bank_gap)}]
   set page0 [find_macros fakeram7_128x64 "*page0_bank${bank}*"]
   set page1 [find_macros fakeram7_128x64 "*page1_bank${bank}*"]
   place_macro -macro_name [$page0 getName] -location [list $page0_x $y] -orientation MY -exact

@@ -35,7 +35,7 @@ $(eval $(call stage_hash,scan,$(FLOW_RUN)/3_pdn.odb flow/scan_replace.tcl $(FLOW
 $(eval $(call stage_hash,global,$(FLOW_RUN)/4_1_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,stitch,$(FLOW_RUN)/4_2_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,place,$(FLOW_RUN)/4_3_stitch.odb flow/place.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,ir,$(FLOW_RUN)/4_place.odb $(FLOW_RUN)/bumps/VDD.vsrc flow/ir_estimate.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,ir,$(FLOW_RUN)/4_place.odb $(FLOW_RUN)/bumps/VDD.vsrc flow/ir_estimate.tcl $(FLOW_COMMON) $(MACRO_LIBS)))
 
 # synthesis
 synth: $(FLOW_RUN)/synth.v

@@ -1,3 +1,4 @@
+set macro_liberty_dir build/macros
 source flow/libraries.tcl
 
 read_db build/rdc/4_place.odb

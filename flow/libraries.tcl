@@ -20,8 +20,14 @@ foreach flavour {LVT SLVT} {
   }
 }
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+# The IR estimate reads the macro views without their placeholder energy, as sign-off does,
+# since it gives each macro its stated power by hand.
 foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+  if {[info exists ::macro_liberty_dir]} {
+    read_liberty $::macro_liberty_dir/$master.lib
+  } else {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
 }
 
 # cells kept out of synthesis are kept out of repair too

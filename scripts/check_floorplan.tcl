@@ -88,7 +88,8 @@ foreach inst $macros {
 }
 
 # Every macro edge is flush with the core edge or another macro, or has at least 14 um of rows
-# beside it, so that no row is too short to hold its taps.
+# beside it, so that no row is too short to hold its taps. Flush allows the 0.096 um gap between
+# stacked banks, which lies inside their halos and holds no row.
 proc gap {inst side} {
   global macros core_left core_bottom core_right core_top
   lassign [box_microns [$inst getBBox]] left bottom right top
@@ -121,7 +122,7 @@ foreach inst $macros {
   foreach side {west east south north} {
     set distance [gap $inst $side]
     lappend details [format "%s %.2f" $side $distance]
-    if {$distance > 0.05 && $distance < 14.0} {
+    if {$distance > 0.1 && $distance < 14.0} {
       set passed 0
     }
   }

@@ -94,3 +94,14 @@ load_ff = 4
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 1150
+
+# outline at RTL freeze: 3:2 at 53% starting utilization of the frozen netlist, 208.98 x 139.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 29116
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
