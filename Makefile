@@ -43,6 +43,7 @@ ingress-check:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include tests/tests.mk
 
 # what CI runs on every landing

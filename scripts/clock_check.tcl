@@ -35,8 +35,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction alone leaves the timer without wire parasitics: they count only once read back
+  # into each corner. Without that, run B-3's tree read 256.5 ps of insertion at SS against
+  # 340.9 ps with them.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $database]_clock_check.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
   puts "parasitics: extracted from the routing of $database"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -1,0 +1,359 @@
+=================
+Integration notes
+=================
+
+Leverkusen-RDC is delivered to the camera SoC as one hard block, ``rdc``, a rectangle of 208.98 x 139.32 um in ASAP7. Its signals route on M1 to M7, and M8 and M9 carry only its own power grid, which the SoC feeds from 12 bumps on M9. Its pixel port on the east edge faces the ISP front end. What the ports do is specified in the Interface manual. This manual gives what the SoC needs to place, clock, reset, test and power the block.
+
+The figures here come from run B-3, the first full pass to GDS (run record "B-3: first full pass to GDS"). That run is not signed off, and the misses that the views carry are listed under Known limits.
+
+Views
+=====
+
+``make views`` writes the views into ``build/views/`` from the final files of the flow (``build/rdc/final.odb``, ``final.v`` and ``final.gds``). ``VIEWS_SOURCE=DIR`` takes them from a saved copy of a run instead, and ``VIEWS_OUT=DIR`` moves the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Abstract
+     - ``rdc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, every layer from M1 to M9 blocked over the whole block
+   * - Timing, SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``rdc_ss.lib``, ``rdc_tt.lib``, ``rdc_ff.lib``
+     - ``write_timing_model`` in an OpenROAD run of its own for each corner, with only that corner's Liberty loaded
+   * - Parasitics
+     - ``rdc_ss.spef``, ``rdc_tt.spef``, ``rdc_ff.spef``
+     - ``extract_parasitics`` with the kit's extraction rules, in the same run as the corner's timing view
+   * - Netlist
+     - ``rdc.v``
+     - the flow's scan-inserted netlist, without fill, decap and tap cells
+   * - Layout
+     - ``rdc.gds``
+     - the flow's GDS
+   * - Constraints
+     - ``rdc_func.sdc``, ``rdc_shift.sdc``, ``rdc_mbist.sdc``
+     - the block's constraints of each mode, as signed off
+   * - Constraints of the timing views
+     - ``rdc_model.sdc``
+     - generated from the ``func`` constraints without their ``set_driving_cell`` lines
+   * - Slack and clock latency of each corner
+     - ``rdc_ss.txt``, ``rdc_tt.txt``, ``rdc_ff.txt``
+     - the same run as the corner's timing view
+
+The timing views describe the ``func`` mode. They are written without the port drivers of the block's own constraints, because ``write_timing_model`` would add the clock port's driver to every arc, and the SoC's own drivers take their place. The constraints' 5% OCV derate and the 10% derate on the macros stay in every arc. The kit's extraction rules hold one process corner, so the three SPEF files carry the same parasitics.
+
+The OpenROAD runs repeat when the content of their inputs changes (the final database, ``rdc_model.sdc`` and the scripts), with their digests in ``build/views/hash/``. The netlist, GDS and SDC copies follow file dates. On the database of run B-3 the whole target took 9 minutes on 4 threads, with 1.5 GB of memory.
+
+Placement and pins
+==================
+
+Pin positions are given for the block in R0. The pins lie on the die edge, on M4 on the west and east edges and on M5 on the north and south edges. Positions count from the lower left corner of the die. The stream port is on the west edge, the pixel port and ``stat_error`` on the east edge, ``clk_core`` and ``rst_core_n`` on the north edge over the band-buffer spine, and the test pins on the south edge.
+
+.. include:: integration_pins.rst
+
+``make integration-tables VIEWS_RUN_NAME=RUN`` renews this table and the scan chain table from a run's final database and chains (``scripts/views_pins.tcl`` and ``scripts/views_chains.py``).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Edge
+     - Frequency
+     - Relation
+   * - ``clk_core``
+     - ``clk_core``
+     - north
+     - 1.0 GHz (100 MHz in scan shift)
+     - asynchronous to the others, except in scan shift
+   * - ``clk_fabric``
+     - ``clk_fabric``
+     - west
+     - 800 MHz (100 MHz in scan shift)
+     - asynchronous to the others, except in scan shift
+   * - ``clk_test``
+     - ``test_tck``
+     - south
+     - 100 MHz
+     - asynchronous to the others
+
+Each clock has its own tree inside the block. The table gives, for each corner, the least and the most latency from the clock port to a register clock pin, from the ``make views`` reports on the database of run B-3 (``rdc_ss.txt``, ``rdc_tt.txt`` and ``rdc_ff.txt``). They are reported without the OCV derates and without a port driver, as in the timing views. The least comes from the early analysis and the most from the late one. The mean arrival is the reference of the port budgets in the Interface manual (section Port timing), as measured by ``signoff run signoff/rdc.toml`` in run B-3. It includes the driver that the block's constraints put on each clock port (``BUFx4_ASAP7_75t_R``, and ``BUFx2_ASAP7_75t_R`` on ``test_tck``), so it can lie above the latency without a driver.
+
+.. list-table:: Clock latency inside the block (ps), run B-3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least
+     - Most
+     - Mean arrival with the port driver
+   * - ``clk_core``
+     - SS
+     - 233.8
+     - 336.3
+     - 290.6
+   * - ``clk_core``
+     - TT
+     - 186.0
+     - 280.5
+     - 227.2
+   * - ``clk_core``
+     - FF
+     - 158.6
+     - 252.1
+     - 193.2
+   * - ``clk_fabric``
+     - SS
+     - 189.4
+     - 208.4
+     - 226.2
+   * - ``clk_fabric``
+     - TT
+     - 143.0
+     - 159.1
+     - 167.9
+   * - ``clk_fabric``
+     - FF
+     - 117.0
+     - 132.0
+     - 136.3
+   * - ``clk_test``
+     - SS
+     - 99.0
+     - 109.9
+     - 144.8
+   * - ``clk_test``
+     - TT
+     - 76.4
+     - 85.3
+     - 104.8
+   * - ``clk_test``
+     - FF
+     - 63.6
+     - 71.6
+     - 82.8
+
+The specification caps the insertion delay of ``clk_core`` at 350 ps and its skew at 80 ps at every corner, so that the ISP front end can balance against it. The timing views include each tree's latency in their arcs, and give it as the clock pin's clock-tree-path values, against which a clock tree tool of the SoC can balance.
+
+Resets
+======
+
+Each clock domain has its own active-low reset. ``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released through a two-stage synchronizer of their own clock. ``test_trst_n`` resets the TAP asynchronously.
+
+At power-up the SoC asserts all three resets with the clocks running, and holds ``rst_core_n`` for at least 6 ``clk_core`` cycles and ``rst_fabric_n`` for at least 6 ``clk_fabric`` cycles. The two may be released in either order. The FIFO between the two domains leaves its flush through a handshake of its own, and ``s_axis_tready`` stays low until that handshake has ended. Before the first frame header the SoC sends all four configuration sections, because a frame header is rejected while the configuration is incomplete.
+
+Either functional reset may also be asserted alone at any time, in mid-traffic too. The Leverkusen-RDC decoder specification (section Resets) gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - The SoC then
+   * - ``rst_core_n``
+     - Stripes in flight are lost, ``pix_valid`` is low during the reset, the FIFO is flushed and both configuration sets lose their sections. The stream beats accepted in the two or three ``clk_fabric`` cycles before the fabric side sees the reset are lost, and the rest of a packet cut by the reset is accepted and dropped.
+     - sends the configuration again and restarts at a frame header.
+   * - ``rst_fabric_n``
+     - The FIFO is flushed, an open stripe is completed with zeros and leaves in full, ``stat_error`` pulses if a frame was unfinished, and every configuration section is marked missing. Stripes already dispatched leave unchanged.
+     - restarts the stream at a packet header, sends the configuration again and starts a new frame.
+   * - ``test_trst_n``
+     - The TAP returns to Test-Logic-Reset and a memory BIST run is aborted. Decoding carries on.
+     - nothing.
+
+Modes
+=====
+
+The block has three modes, each with its own constraints. ``test_mode``, ``test_scan_en`` and ``test_mbist`` select the mode and are held at constants by the constraints of every mode, so no path from them is timed. The SoC must change them only while ``clk_core`` and ``clk_fabric`` are stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_mbist``
+     - ``test_si``
+     - Clocks and resets
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 0
+     - all three clocks at speed, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - scan data
+     - ``clk_core`` and ``clk_fabric`` from one 100 MHz source, ``rst_core_n`` and ``rst_fabric_n`` high
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 0
+     - as ``func``
+
+Scan test
+---------
+
+To enter scan shift, the SoC's clock controller stops ``clk_core`` and ``clk_fabric``, the SoC sets ``test_mode`` and ``test_scan_en`` to 1 with both functional resets high, and the controller then drives both clock ports from the 100 MHz test clock. ``test_scan_en`` is also the test enable of every clock gate. ``test_so`` is gated by ``test_mode`` and stays low in the other modes. Capture cycles between shifts are not a signed-off mode of their own. To leave, the clocks are stopped again, ``test_scan_en`` and ``test_mode`` return to 0, and the power-up reset sequence follows, because every flop then holds scan data.
+
+Every flop of the core and fabric domains is on one of eight chains, which never mix the two clocks. Each scan flop passes its inverted output to the next, so a chain of odd length delivers its scan-in data inverted. ``make scan-shift`` shifted a pattern through every chain of the final netlist of run B-3 with no mismatch.
+
+.. include:: integration_chains.rst
+
+In run B-3 the longest chain takes 1,630 shift cycles, 16.3 us at 100 MHz.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 12 macros in parallel at ``clk_core`` and is driven through the TAP:
+
+#. With ``clk_core`` and ``clk_fabric`` stopped, set ``test_mbist`` to 1, then restart them. The core must be out of reset.
+#. Load the TAP instruction MBIST (``0100``), then shift the 16-bit MBIST register with bit 0 set. Update-DR raises the run request and starts the run.
+#. Capture and shift the register until bit 0 (done) reads 1. Bits 13:2 then hold one fail flag per macro, in the order of the Interface manual (section Test access port).
+#. Shift the register with bit 0 clear to drop the run request.
+#. Stop the two clocks, set ``test_mbist`` to 0, restart them and assert ``rst_core_n``. A core reset is required after the mode, because BIST has overwritten every macro, the FIFO included.
+
+In the ``mbist`` mode the FIFO macro's write clock is switched to ``clk_core`` by a static clock mux, the core side serves no stream data, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low. ``test_mbist`` falling or a TAP reset during a run aborts it.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Use
+   * - ``test_tck``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``test_trst_n``
+     - IEEE 1149.1 TAP at up to 100 MHz, in every mode. The instruction register captures ``0001``, and IDCODE (``0x00001001``) is selected after a TAP reset.
+   * - ``test_mode``, ``test_scan_en``
+     - scan mode and shift enable, static
+   * - ``test_mbist``
+     - memory BIST mode, static
+   * - ``test_si[7:0]``, ``test_so[7:0]``
+     - scan chains 0 to 7, at 0 outside scan shift
+
+Every test pin has a budget of 4 ns of the 10 ns test period, counted from the mean arrival of its clock.
+
+Power
+=====
+
+Supply and bumps
+----------------
+
+VDD and VSS enter only from bumps on M9, on a 50 um lattice with the two rails alternating in both directions. Each bump has a landing of 20 um, and the block's analysis feeds each rail at points of its M9 straps inside the landings (140 points for VDD and 133 for VSS). The SoC must place its bumps exactly on this map (``flow/bump_map.csv``, written by ``flow/bumps.tcl``). Bump centres are in um from the lower left corner of the die, with the bump number in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 48.48
+     - 98.48
+     - 148.48
+     - 198.48
+   * - 113.0
+     - VSS (8)
+     - VDD (9)
+     - VSS (10)
+     - VDD (11)
+   * - 63.0
+     - VDD (4)
+     - VSS (5)
+     - VDD (6)
+     - VSS (7)
+   * - 13.0
+     - VSS (0)
+     - VDD (1)
+     - VSS (2)
+     - VDD (3)
+
+Power at the power-virus workload
+---------------------------------
+
+The power-virus workload is the bench run ``test=workload`` with the power-virus setting, in which every lane decodes eight-plane code-blocks, every macro is accessed in every cycle and every clock gate is held open. ``signoff run signoff/rdc.toml`` gave the following on the final database of run B-3, in the ``func`` mode at SS (0.63 V), over 38,836 ns of the workload.
+
+.. list-table:: Power, run B-3, power-virus workload, SS
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Macros, the specification's figures (2.0 mW a bank, 2.5 mW a line macro, 1.5 mW for the FIFO)
+     - 25.1
+   * - Clock network
+     - 10.1
+   * - Sequential cells
+     - 13.2
+   * - Combinational cells
+     - 6.7
+   * - Total
+     - 55.1
+
+Of the 30.0 mW of the cells, 1.0 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out. At 0.63 V the total is a mean current of 87.5 mA a rail.
+
+Static IR drop
+--------------
+
+The block's share of the static drop is the specification's limit: 3% per rail at 1.25 times the power-virus power, which is 2.4% at the power-virus power, at SS. It is measured from ideal supplies at the block's bump landings, so the drop in the bumps, the package and the board is outside this share and adds to it. Static drop is proportional to the current, so the figures at 1.25 times the power are scaled from the sign-off analysis. The last column is how far the supply at the bumps may sag before the cells see 3%.
+
+.. list-table:: Static IR drop, run B-3, at 0.63 V
+   :header-rows: 1
+
+   * - Rail
+     - At power-virus power (sign-off)
+     - At 1.25 times (scaled)
+     - Limit at 1.25 times
+     - Left for the supply at the bumps
+   * - VDD
+     - 7.14 mV, 1.13%
+     - 8.93 mV, 1.42%
+     - 18.9 mV, 3%
+     - 9.98 mV, 1.58%
+   * - VSS
+     - 5.93 mV, 0.94%
+     - 7.41 mV, 1.18%
+     - 18.9 mV, 3%
+     - 11.49 mV, 1.82%
+
+The worst drop of VDD lies at the west edge beside the FIFO, and that of VSS at the north end of band-buffer page 1.
+
+Known limits
+============
+
+Run B-3 is not signed off (``signoff/pending`` lists every open item). Its timing views and netlist carry these misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run B-3
+   * - Setup slack, ``func`` and ``mbist`` at SS
+     - -21.7 ps, 31 endpoints inside lane 1
+   * - Hold slack, ``func`` and ``shift``
+     - -30.5 ps at FF and -11.2 ps at TT, on scan paths between the lanes' dequantizers
+   * - Hold slack, ``mbist``
+     - -202.7 ps at SS, from the BIST address to the FIFO macro's write port
+   * - ``clk_core`` skew
+     - 102.5 ps at SS between the least and the most latency, against 80 ps
+   * - Slew
+     - 188 pins over 320 ps at SS
+   * - Layout
+     - 18,267 DRC markers beyond a stock block's classes, and 6 M2 wires of the database missing from the GDS
+
+The slack, slew and layout figures are from ``signoff run signoff/rdc.toml``, and the skew from the ``make views`` report at SS.
+
+The other limits stand whatever the run:
+
+- The TAP and its data registers are outside the scan chains, so their faults are not covered by scan test.
+- The SRAM macros have typical views only. Their timing in the SS and FF views is the typical view with a 10% derate, and their power is the specification's stated figures, so every path through a macro, the power and the IR drop are estimates.
+- The kit has no layout for the macros, so their cells in the GDS are empty.
+- The timing views are of the ``func`` mode. The TAP pins have arcs in them, but ``test_mode``, ``test_scan_en``, ``test_mbist``, ``test_si`` and ``test_so`` have none, since the mode holds them at 0. Scan and BIST timing is given by the ``shift`` and ``mbist`` constraints on the netlist and SPEF.
+- The constraints of every mode take their port budgets from the mean clock arrival through ``at_mean_arrival``, which the sign-off command's SDC helper provides. A tool without that helper needs the reference register written in.
+- The IDCODE manufacturer field is 0 in the layout. Setting it needs a netlist change of the block.
+- The abstract blocks M1 to M9 over the whole block, so the SoC routes no signal across it.
