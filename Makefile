@@ -47,5 +47,5 @@ include flow/views.mk
 include tests/tests.mk
 
 # what CI runs on every landing
-test: model-test check-cases ingress-check xprop xprop-selftest signoff-function place check-bumps signoff-early check-floorplan check-floorplan-selftest
+test: model-test check-cases ingress-check xprop xprop-selftest activity activity-selftest activity-idle activity-idle-selftest signoff-function place check-bumps signoff-early check-floorplan check-floorplan-selftest
 	@echo "test: $(words $^) passed, 0 failed"

@@ -95,6 +95,8 @@ signoff: $(FLOW_RUN)/final.gds $(MACRO_LIBS)
 	grep -E '^(FAIL|clock check)' $(FLOW_RUN)/reports/final_clock.txt; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RUN)/final.v SCAN_OUT=build/scan/final || status=1; \
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(FLOW_RUN)/final.v XPROP_OUT=build/xprop/final || status=1; \
+	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(FLOW_RUN)/final.v || status=1; \
+	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(FLOW_RUN)/final.v ACTIVITY_OUT=build/activity/final || status=1; \
 	$(MAKE) --no-print-directory ir-map || status=1; \
 	exit $$status
 

@@ -20,6 +20,7 @@ module rdc_tb;
   string case_name = "";
   string fault_name = "";
   int seed = 1;
+  int virus_override = -1;
   real core_period = 1.0;
   real fabric_phase = 0.3;
   real watchdog_ns = 150000.0;
@@ -218,6 +219,14 @@ module rdc_tb;
     return -1;
   endfunction
 
+  // +virus=0 or 1 rewrites the power-virus setting of every control section in the loaded stream
+  task automatic override_virus(input int first, input int last);
+    for (int index = first; index < last; index++)
+      if (packet_start[index] == index && packet_type[index] == 4'd2 && stream_words[index][3:0] == 4'd3
+          && packet_end[index] > index + 1)
+        stream_words[index + 1][0] = 1'(virus_override);
+  endtask
+
   // stream source
   int send_index = 0;
   int send_end = 0;
@@ -282,6 +291,15 @@ module rdc_tb;
   int core_reset_length = 0;
   logic ready_low_seen = 1'b1;
 
+  // after a core reset the core side leaves reset through two synchronizer stages and holds its
+  // flush request for four more cycles, and the fabric side drops its acknowledge one cycle after
+  // its own two stages, so s_axis_tready is low up to the third fabric edge after those six cycles
+  localparam int CORE_HOLD_CYCLES = 6;
+  localparam int FABRIC_HOLD_EDGES = 3;
+  int core_awake_cycles = 0;
+  int fabric_hold_edges = 0;
+  logic core_hold = 1'b0;
+
   task automatic check_ready();
     if (!rst_fabric_n) begin
       fabric_reset_cycles++;
@@ -314,6 +332,12 @@ module rdc_tb;
       fail("s_axis_tready high during a core reset");
     if (s_axis_tready && core_reset_length > 10 && core_release_fabric_cycles >= 1 && core_release_fabric_cycles <= 2)
       fail("s_axis_tready high right after a core reset, before the flush handshake");
+    if (core_hold && ready_low_seen && s_axis_tready)
+      fail("s_axis_tready high before the core side's flush request can have fallen");
+    if (core_hold && fabric_hold_edges > 0) begin
+      fabric_hold_edges--;
+      core_hold = fabric_hold_edges > 0;
+    end
     if (core_release_fabric_cycles == 20 && !ready_low_seen)
       fail("s_axis_tready never dropped for a core reset");
   endtask
@@ -418,11 +442,19 @@ module rdc_tb;
     took_beat = 1'b0;
     if (!rst_core_n) begin
       core_reset_cycles++;
+      core_awake_cycles = 0;
+      fabric_hold_edges = 0;
+      core_hold = 1'b1;
       hold_pending = 1'b0;
       if (pix_valid && core_reset_cycles > 5)
         fail("pix_valid high while the core is in reset");
     end else begin
       core_reset_cycles = 0;
+      if (core_awake_cycles < CORE_HOLD_CYCLES) begin
+        core_awake_cycles++;
+        if (core_awake_cycles == CORE_HOLD_CYCLES)
+          fabric_hold_edges = FABRIC_HOLD_EDGES;
+      end
       if (monitor_on)
         watch_output();
     end
@@ -859,6 +891,7 @@ module rdc_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mem_fault=%s", fault_name));
+    void'($value$plusargs("virus=%d", virus_override));
     if ($value$plusargs("period_ns=%f", core_period) && (core_period < 0.1 || core_period > 100.0))
       fail($sformatf("+period_ns=%f out of range", core_period));
     void'($urandom(seed));
@@ -886,6 +919,8 @@ module rdc_tb;
       default:
         fail($sformatf("unknown +test=%s", test_name));
     endcase
+    if (virus_override >= 0)
+      override_virus(0, stream_beats);
     if (test_name == "stalls" || test_name == "random") begin
       gap_percent = 25;
       random_ready = 1'b1;

@@ -81,3 +81,95 @@ scan-shift-selftest: $(SCAN_MODELS)
 	  SCAN_OUT=build/scan/selftest/broken
 	grep -q '^scan FAIL' build/scan/selftest/broken/scan.log
 	@echo "scan-shift-selftest PASS: the shift fails with one chain link tied low"
+
+# bench runs on a scanned netlist, built with Verilator as the sign-off gate simulation does
+# and repeated from three random starts and from all ones
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+MACRO_MODELS := $(wildcard sim/macros/*.sv)
+
+GATESIM_NETLIST ?= build/rdc/final.v
+GATESIM_OUT ?= build/gatesim/final
+GATESIM_RUNS ?= tap mbist mbist_fault
+GATESIM_STARTS ?= seed1 seed2 seed3 ones
+GATESIM_ARGS_tap := +test=tap
+GATESIM_ARGS_mbist := +test=mbist
+GATESIM_ARGS_mbist_fault := +test=mbist +mem_fault=page1_bank2
+START_seed1 := +verilator+rand+reset+2 +verilator+seed+1
+START_seed2 := +verilator+rand+reset+2 +verilator+seed+2
+START_seed3 := +verilator+rand+reset+2 +verilator+seed+3
+START_ones := +verilator+rand+reset+1
+GATESIM_LOGS := $(foreach run,$(GATESIM_RUNS),$(foreach start,$(GATESIM_STARTS),$(GATESIM_OUT)/$(run).$(start).log))
+
+.PHONY: gatesim-final
+
+gatesim-final: $(GATESIM_LOGS)
+	@echo "gatesim-final PASS: $(words $(GATESIM_LOGS)) runs on $(GATESIM_NETLIST)"
+
+$(GATESIM_OUT)/bench: tb/rdc_tb.sv $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rdc_tb --Mdir $(@D)/obj -o $(abspath $@) \
+	  $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS) tb/rdc_tb.sv > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; false)
+
+# a run passes when its last verdict is BENCH PASS and nothing printed BENCH FAIL
+$(GATESIM_OUT)/%.log: $(GATESIM_OUT)/bench
+	$< $(GATESIM_ARGS_$(basename $*)) +period_ns=1 $(START_$(subst .,,$(suffix $*))) > $@.run 2>&1 || true
+	! grep -q "BENCH FAIL" $@.run && test "$$(grep BENCH $@.run | tail -n 1)" = "BENCH PASS" \
+	  || { tail -n 5 $@.run; false; }
+	mv $@.run $@
+
+# power-virus activity of the bench's workload run, on the RTL or on ACTIVITY_NETLIST
+ACTIVITY_OUT ?= build/activity
+ACTIVITY_BENCH := tests/activity/activity_tb.sv tb/rdc_tb.sv
+ifdef ACTIVITY_NETLIST
+ACTIVITY_DESIGN := $(ACTIVITY_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS)
+ACTIVITY_DEFINES := -DACTIVITY_NETLIST
+else
+ACTIVITY_DESIGN := $(XPROP_RTL_DESIGN)
+ACTIVITY_DEFINES :=
+endif
+ACTIVITY_RUN := $(ACTIVITY_OUT)/activity +test=workload +period_ns=1
+
+.PHONY: activity activity-idle activity-selftest activity-idle-selftest
+
+$(ACTIVITY_OUT)/activity: $(ACTIVITY_BENCH) $(ACTIVITY_DESIGN)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(ACTIVITY_DEFINES) --top-module activity_tb --Mdir $(@D)/obj \
+	  -o $(abspath $@) $(ACTIVITY_DESIGN) $(ACTIVITY_BENCH) > $(@D)/build.log 2>&1 \
+	  || (tail -n 20 $(@D)/build.log; false)
+
+activity: $(ACTIVITY_OUT)/activity
+	$(ACTIVITY_RUN) > $(ACTIVITY_OUT)/virus.log 2>&1 || true
+	grep '^ACTIVITY' $(ACTIVITY_OUT)/virus.log
+	! grep -q "BENCH FAIL" $(ACTIVITY_OUT)/virus.log && test "$$(grep BENCH $(ACTIVITY_OUT)/virus.log | tail -n 1)" = "BENCH PASS"
+
+# with the power-virus setting off, every clock gate must close once the output has left
+activity-idle: $(ACTIVITY_OUT)/activity
+	$(ACTIVITY_RUN) +virus=0 +activity=idle > $(ACTIVITY_OUT)/idle.log 2>&1 || true
+	grep '^ACTIVITY quiet' $(ACTIVITY_OUT)/idle.log
+	! grep -q "BENCH FAIL" $(ACTIVITY_OUT)/idle.log && test "$$(grep BENCH $(ACTIVITY_OUT)/idle.log | tail -n 1)" = "BENCH PASS"
+
+# The same stream with the power-virus setting cleared must fail the count check.
+activity-selftest: $(ACTIVITY_OUT)/activity
+	$(ACTIVITY_RUN) +virus=0 > $(ACTIVITY_OUT)/selftest.log 2>&1 || true
+	grep -q "^BENCH FAIL workload: activity: " $(ACTIVITY_OUT)/selftest.log
+	! grep -q "^BENCH PASS" $(ACTIVITY_OUT)/selftest.log
+	@echo "activity-selftest PASS: $$(grep '^BENCH FAIL' $(ACTIVITY_OUT)/selftest.log)"
+
+# Every lane's clock gate is held open in a copy of the RTL, so the idle run must fail on it.
+ACTIVITY_MUTANT := $(ACTIVITY_OUT)/selftest/rdc_lane.sv
+
+activity-idle-selftest:
+	rm -rf $(ACTIVITY_OUT)/selftest
+	mkdir -p $(ACTIVITY_OUT)/selftest
+	sed "s/assign clock_enable = busy | dispatch_valid | virus;/assign clock_enable = 1'b1;/" rtl/rdc_lane.sv \
+	  > $(ACTIVITY_MUTANT)
+	! cmp -s rtl/rdc_lane.sv $(ACTIVITY_MUTANT)
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory activity-idle ACTIVITY_NETLIST= \
+	  ACTIVITY_OUT=$(ACTIVITY_OUT)/selftest/run \
+	  ACTIVITY_DESIGN="$(subst rtl/rdc_lane.sv,$(ACTIVITY_MUTANT),$(XPROP_RTL_DESIGN))"
+	grep -q "^BENCH FAIL workload: activity: .* gates open after the last beat" $(ACTIVITY_OUT)/selftest/run/idle.log
+	@echo "activity-idle-selftest PASS: $$(grep '^BENCH FAIL' $(ACTIVITY_OUT)/selftest/run/idle.log)"
