@@ -669,6 +669,8 @@ The grid has M1 and M2 followpins, M5 and M6 straps that are denser over the spi
 
 The static drop must stay within 3% per rail at 1.25 times the power-virus power, so within 2.4% at the power-virus power itself, at the slow corner (0.63 V). Every macro counts as accessed in every cycle: 2.0 mW per band-buffer bank, 2.5 mW per line macro and 1.5 mW for the FIFO, 25.0 mW in all.
 
+The power-virus workload is the bench's workload run with the power-virus setting in every configuration set. Every lane decodes eight-plane code-blocks of alternating-sign noise. Over the run's output window, from the first to the last pixel beat, every macro is accessed and every clock gate is open in every cycle, and every lane is busy in at least 85% of the cycles, since four lanes share 4,096 column decodes a stripe in at most 1,150 cycles and the last stripe leaves after decoding has ended. ``make activity`` counts these and fails below them.
+
 Unit interfaces
 ===============
 
