@@ -14,7 +14,7 @@ $(eval $(call stage_hash,route,$(FLOW_RUN)/6_1_groute.odb flow/route.tcl $(BACKE
 ECO ?= off
 $(eval $(call stage_hash,eco,$(FLOW_RUN)/6_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ECO)))
 $(eval $(call stage_hash,finish,$(FLOW_RUN)/7_eco.odb flow/finish.tcl $(BACKEND_COMMON)))
-$(eval $(call stage_hash,gds,$(FLOW_RUN)/final.def flow/backend.mk))
+$(eval $(call stage_hash,gds,$(FLOW_RUN)/final.def scripts/stream_gds.py flow/backend.mk))
 
 # Each stage after the tree also runs the clock check on its database. A miss is kept in the
 # stage's report and does not stop the flow, since the routed database is needed either way.
@@ -57,7 +57,10 @@ $(FLOW_RUN)/final.odb $(FLOW_RUN)/final.def $(FLOW_RUN)/final.v &: $(FLOW_HASH)/
 
 # GDS
 # The KLayout technology names its LEF files relative to the DEF's folder, so it is written there.
-# The macros have no layout in the kit, and their cells stay empty.
+# The macros have no layout in the kit, and their cells stay empty. KLayout's DEF reader joins a
+# wire whose end segment is shorter than half its width, and drops the database's extension at the
+# inner point (six M2 wire ends in run B-3). stream_gds.py therefore writes each routed segment as
+# a statement of its own before the merge, and a joining warning in the log fails the rule.
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -71,8 +74,10 @@ $(FLOW_RUN)/final.gds: $(FLOW_HASH)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(FLOW_RUN)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_RUN)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rdc -rd in_def=$(FLOW_RUN)/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_RUN)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOG)/gds.log 2>&1 || (tail $(FLOW_LOG)/gds.log; rm -f $@; false)
+	  -rd in_files="$(GDS_CELLS)" -rd out_file=$@ -rd tech_file=$(FLOW_RUN)/klayout.lyt \
+	  -rd def2stream=$(FLOW_HOME)/util/def2stream.py -r scripts/stream_gds.py > $(FLOW_LOG)/gds.log 2>&1 \
+	  || (tail $(FLOW_LOG)/gds.log; rm -f $@; false)
+	@if grep 'Joining path' $(FLOW_LOG)/gds.log; then rm -f $@; false; fi
 
 # clock tree limits, on the tree's database unless CHECK_DB names another
 clock-check: $(FLOW_RUN)/5_cts.odb
