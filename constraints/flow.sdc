@@ -26,10 +26,19 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports {test_si[7]}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {test_so[7]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {test_so[7]}]
 
+# memory BIST left free once the tree stands
+# Repair then sees the BIST paths and the FIFO's write port clocked by clk_core through the write
+# clock mux, as in the mbist mode. Before the tree test_mbist stays at 0, so that the tree builder
+# never meets two clocks on the mux and placement buffers the port as before.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  unset_case_analysis [get_ports test_mbist]
+}
+
 # shift setup belongs to the shift mode
 # Shift runs at 10 ns, and the enables change only between shift and capture, so setup through
 # the scan ports and the enables is left to the shift and functional modes. Their hold checks stay.
-set_false_path -setup -from [get_ports {test_si[*] test_scan_en test_mode}]
+# test_mbist is static in every mode, held at 1 through a BIST run.
+set_false_path -setup -from [get_ports {test_si[*] test_scan_en test_mode test_mbist}]
 set_false_path -setup -to [get_ports {test_so[*]}]
 
 # reset arrivals

@@ -65,18 +65,28 @@ detailed_placement
 
 # macro clock pins off the tree
 # The tree builder would give the twelve macros a tree of their own, clocked well ahead of the
-# registers. Their clock pins are taken off clk_core here and put back on the register tree below,
-# and so is the core input of the FIFO's write clock mux, which otherwise loads the port with a
-# wire to the west edge.
+# registers. Their clock pins are taken off clk_core here and put back on the register tree below.
+# So is the core input of the FIFO's write clock mux. Synthesis flattens the mux into plain gates
+# that keep no name of it, so it is found as the one logic gate on clk_core. Left on the net, it
+# was padded with 17 delay buffers in run B-3 and clocked the FIFO's write port 400 ps after the
+# BIST registers in memory BIST.
 set core_clock [[$block findBTerm clk_core] getNet]
 set macro_pins {}
+set mux_pins {}
 foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || [string match *u_clock_mux* [$inst getName]]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macro_pins $iterm
+  } elseif {[$iterm isInputSignal] && ![$master isSequential] && ![clock_cell $inst] \
+            && ![string match ICG* [$master getName]]} {
+    lappend mux_pins $iterm
   }
 }
-foreach iterm $macro_pins {
+if {[llength $mux_pins] != 1} {
+  error "expected one clock mux input on clk_core, found [llength $mux_pins]"
+}
+foreach iterm [concat $macro_pins $mux_pins] {
   $iterm disconnect
 }
 
@@ -100,8 +110,7 @@ foreach iterm [$core_clock getITerms] {
 # macro clock pins back on the register tree
 # The macros hang on the ungated register tree as a subtree of their own, two stages deep like the
 # registers below the same net: one root buffer for the spine and one for the FIFO, then a buffer
-# beside each clock pin (25 fF). The FIFO's write clock mux shares the FIFO's root, so that both
-# FIFO ports have the same clock in memory BIST.
+# beside each clock pin (25 fF).
 set registers_root [$block findInst clkbuf_0_clk_core_regs]
 if {$registers_root eq "NULL"} {
   error "no root buffer for the ungated registers"
@@ -145,23 +154,291 @@ foreach iterm $macro_pins {
   } else {
     set x $pin_x
   }
-  set root [expr {$inst eq $fifo || ![[$inst getMaster] isBlock] ? $fifo_root : $spine_root}]
+  set root [expr {$inst eq $fifo ? $fifo_root : $spine_root}]
   set net [clock_buffer BUFx16f_ASAP7_75t_L clkbuf_macro_$name $root $x $pin_y]
   $iterm connect $net
 }
 global_connect
 detailed_placement
-report_cts -out_file $reports/5_cts_tree.txt
 
-# repair on the built tree
-# Port budgets follow the tree, so the constraints are read again once it stands.
+# Port budgets follow the tree, so the constraints are read again once it stands. From here on
+# flow.sdc also leaves test_mbist free, and the BIST paths through the write clock mux are timed.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# The mean clk_core arrival at the slow corner of a pin, in ps.
+proc clock_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertices [[get_pins $name] vertices]
+  set vertex [lindex $vertices end]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] eq "slow" && [lindex $tag 3] eq "clk_core" && [lindex $tag 4] eq "^"} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    error "no clk_core arrival at $name"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The buffer outputs above a clock pin, from its leaf up to the first buffer below the port.
+proc taps_above {iterm} {
+  set taps {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL" || ![clock_cell [$driver getInst]]} {
+      break
+    }
+    lappend taps [list $net [clock_arrival [pin_name $driver]]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $taps
+}
+
+# Hangs pins on a new buffer beside them, fed from the tap above the reference pin that brings the
+# measured pin nearest the target arrival. The buffer's own delay and wire are measured, not
+# guessed, so the tap is chosen again until it stays the same.
+proc hang_balanced {name pins reference measure target} {
+  set taps [taps_above $reference]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set offset 25.0
+  set chosen -1
+  for {set round 0} {$round < 4} {incr round} {
+    set best -1
+    set best_error 1e9
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      set error [expr {abs([lindex $taps $index 1] + $offset - $target)}]
+      if {$error < $best_error} {
+        set best $index
+        set best_error $error
+      }
+    }
+    if {$best == $chosen} {
+      break
+    }
+    set chosen $best
+    set feed [lindex $taps $chosen 0]
+    if {$round == 0} {
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      set net [clock_buffer BUFx16f_ASAP7_75t_L $name $feed [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      foreach iterm $pins {
+        $iterm connect $net
+      }
+      set buffer [[ord::get_db_block] findInst $name]
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+    }
+    estimate_parasitics -placement
+    set arrival [clock_arrival $measure]
+    set offset [expr {$arrival - [lindex $taps $chosen 1]}]
+  }
+  puts [format "%s: %d pins from %s, %.1f ps against %.1f ps at the slow corner" $name $count \
+    [[lindex $taps $chosen 0] getName] $arrival $target]
+}
+
+# FIFO write clock in memory BIST
+# In memory BIST the BIST registers launch into the FIFO's write port, which the clock mux clocks
+# from clk_core. Its core input is fed from the ungated register tree above the BIST registers, at
+# the tap that brings the write clock pin to their mean arrival, so that neither hold nor setup
+# there sees the mux's own delay as skew. The mux gates are moved beside the pin and sized up, to
+# keep the write clock's slew off the long wire that an AO21x1 drove in run B-3.
+set mux_input [lindex $mux_pins 0]
+set mux_gates {}
+set write_clock NULL
+set inst [$mux_input getInst]
+while {$write_clock eq "NULL"} {
+  lappend mux_gates $inst
+  set output [$inst findITerm Y]
+  set next NULL
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set write_clock $iterm
+      } else {
+        set next [$iterm getInst]
+      }
+    }
+  }
+  if {$write_clock eq "NULL" && $next eq "NULL"} {
+    error "the clock mux reaches no macro clock pin"
+  }
+  set inst $next
+}
+lassign [$write_clock getAvgXY] found pin_x pin_y
+set box [[$write_clock getInst] getBBox]
+set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+foreach gate $mux_gates {
+  set function [regsub {x[0-9p]+_ASAP7_75t_L$} [[$gate getMaster] getName] {}]
+  set strongest [$gate getMaster]
+  set drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp "^${function}x(\\d+)_ASAP7_75t_L\$" [$master getName] -> size] && $size > $drive} {
+        set strongest $master
+        set drive $size
+      }
+    }
+  }
+  $gate swapMaster $strongest
+  $gate setLocation [expr {round($pin_x + $side * 2.5 * $dbu)}] [expr {round($pin_y)}]
+}
+
+set bist_clocks {}
+set bist_reference NULL
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set bist_reference [$inst findITerm CLK]
+    lappend bist_clocks [clock_arrival [pin_name $bist_reference]]
+  }
+}
+set bist_mean [expr {[tcl::mathop::+ {*}$bist_clocks] / [llength $bist_clocks]}]
+hang_balanced clkbuf_fifo_write [list $mux_input] $bist_reference [pin_name $write_clock] $bist_mean
+
+# port registers
+# Sign-off holds every register on a port path within 50 ps of the mean clock arrival. The tree
+# builder puts registers beside a port pin at the end of a long leaf (u_core_reset_sync, 50.2 ps
+# late in run B-3), so each port register more than 20 ps off the mean goes with the others of its
+# leaf onto a buffer of their own, fed at the tap that brings them to the mean.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"}]
+}
+
+# The registers that a port reaches, or that reach it, through logic alone.
+proc port_registers {port} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set output [expr {[$term getIoType] eq "OUTPUT"}]
+  set found {}
+  set visited [dict create]
+  set pending [list [$term getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $visited [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      if {[is_register $inst]} {
+        lappend found $inst
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($output ? [$next isInputSignal] : [$next isOutputSignal]) && [$next getNet] ne "NULL" && ![[$next getNet] isSpecial]} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set mean [mean_clock_arrival clk_core slow]
+set port_cells {}
+foreach port {pix_ready rst_core_n pix_valid pix_frame_start pix_stripe_end stat_error} {
+  lappend port_cells {*}[port_registers $port]
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend port_cells {*}[port_registers "pix_data\[$bit\]"]
+}
+set off_mean [dict create]
+foreach inst [lsort -unique $port_cells] {
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {abs([clock_arrival [pin_name $clock]] - $mean) > 20.0} {
+    dict lappend off_mean [[$clock getNet] getName] $clock
+  }
+}
+set index 0
+dict for {leaf pins} $off_mean {
+  hang_balanced clkbuf_port_$index $pins [lindex $pins 0] [pin_name [lindex $pins 0]] $mean
+  incr index
+}
+detailed_placement
+
+# clock cells out of repair
+# Repair after the tree swapped six clock buffers to SLVT in run B-3, where clock buffers are LVT.
+# Every buffer and inverter of the clock trees is marked dont_touch in the database, so global
+# routing and ECO repair leave them alone too. The gates and the mux gates are not marked,
+# because repair_design stops with RSZ-3006 when a net that it buffers has a dont_touch load. The
+# gates are kept by the dont_use list.
+set clock_cells 0
+set visited [dict create]
+foreach port {clk_core clk_fabric test_tck} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $visited [$inst getName]]} {
+        continue
+      }
+      if {[clock_cell $inst] || [string match ICG* [$master getName]] || $inst in $mux_gates} {
+        dict set visited [$inst getName] 1
+        if {[clock_cell $inst]} {
+          $inst setDoNotTouch 1
+          incr clock_cells
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+puts "clock buffers and inverters kept out of repair: $clock_cells"
+report_cts -out_file $reports/5_cts_tree.txt
+
+# repair on the built tree
+estimate_parasitics -placement
 report_corners tree $reports/timing.txt
 
+# Margins from the correlation of run B-3's estimates with its extraction: on near-critical
+# endpoints the placement estimate read setup 31 ps better than extraction (median, 75 ps at
+# the 95th percentile) and hold within 5.5 ps at the 95th percentile.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

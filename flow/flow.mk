@@ -32,7 +32,7 @@ $(eval $(call stage_hash,synth,design.json $(RTL_FILES) flow/config.mk $(FLOW_SD
 $(eval $(call stage_hash,floorplan,$(FLOW_RUN)/synth.v flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,pdn,$(FLOW_RUN)/2_floorplan.odb flow/pdn.tcl flow/bumps.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,scan,$(FLOW_RUN)/3_pdn.odb flow/scan_replace.tcl $(FLOW_COMMON)))
-$(eval $(call stage_hash,global,$(FLOW_RUN)/4_1_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(eval $(call stage_hash,global,$(FLOW_RUN)/4_1_scan.odb flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,stitch,$(FLOW_RUN)/4_2_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,place,$(FLOW_RUN)/4_3_stitch.odb flow/place.tcl $(FLOW_COMMON)))
 $(eval $(call stage_hash,ir,$(FLOW_RUN)/4_place.odb $(FLOW_RUN)/bumps/VDD.vsrc flow/ir_estimate.tcl $(FLOW_COMMON) $(MACRO_LIBS)))

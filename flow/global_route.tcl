@@ -37,14 +37,23 @@ global_route -end_incremental -congestion_report_file $reports/6_groute_congesti
 
 estimate_parasitics -global_routing
 report_corners groute_design $reports/timing.txt
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The global-route estimate read setup within 2 ps of extraction (median, near-critical
+# endpoints of run B-3) but up to 50 ps better at the 95th percentile, and hold within 3 ps
+# (6 ps at worst), so setup keeps 15 ps and hold 5 ps of margin here.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
 check_placement -verbose
 
-# Hold is left to the routed database. Repair on global-route parasitics stalled for over 30
-# minutes on its first pass at 1,200 endpoints, against 4 minutes for 2,500 on the placement.
+# clock cells stay LVT
+# The tree's buffers and inverters carry dont_touch from the tree stage, so no repair resizes them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match *_SL [[$inst getMaster] getName]]} {
+    error "clock cell [$inst getName] is SLVT"
+  }
+}
 
 # timing at both corners
 estimate_parasitics -global_routing

@@ -27,7 +27,33 @@ proc output_net {inst pin} {
   return $net
 }
 
-# flops by domain
+# The clock gate, or the clock port for an ungated flop, that a clock pin hangs from. Buffers on
+# the way are passed over.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      error "clock of [[$iterm getInst] getName] comes from [$driver getName] ($master)"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock of [[$iterm getInst] getName] is not connected"
+}
+
+# flops by domain and clock gate
 set domains [dict create clk_core {} clk_fabric {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -39,11 +65,11 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked by '$clocks'"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $clocks [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set gate [clock_source [$inst findITerm CLK]]
+  dict lappend domains $clocks [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $gate]
 }
 
-# Each chain covers one vertical slice of its domain's flops and runs through it in 5.4 um bands
-# from the south edge, where the scan ports are, alternating east and west.
+# Each clock gate's flops are run through in 5.4 um bands, alternating east and west.
 proc serpentine {flops} {
   set band_height 5.4
   set keyed {}
@@ -51,7 +77,7 @@ proc serpentine {flops} {
     lassign $flop inst x y
     set band [expr {int($y / $band_height)}]
     set along [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $band $along $inst]
+    lappend keyed [list $band $along $flop]
   }
   # lsort is stable, so sorting by band after position keeps each band's order
   set ordered [lsort -real -index 1 $keyed]
@@ -59,23 +85,69 @@ proc serpentine {flops} {
   return [lmap entry $ordered {lindex $entry 2}]
 }
 
-proc slices {flops count} {
-  set by_x [lsort -real -index 1 $flops]
-  set total [llength $by_x]
+# A hop between two clock gates' subtrees sees the skew between their branches at the fast
+# corner, which is where the chains of run B-3 failed hold. So the flops of each gate are kept
+# together in one sequence, the gates taken west to east by the centre of their flops and
+# walked south to north and back in turn, and the sequence is cut into equal chains. A chain
+# then changes subtree only where one gate's flops end.
+proc gate_order {flops count} {
+  set by_gate [dict create]
+  foreach flop $flops {
+    dict lappend by_gate [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {gate members} $by_gate {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centres [list $gate [expr {$sum / [llength $members]}]]
+  }
+  set sequence {}
+  set northward 1
+  foreach entry [lsort -real -index 1 $centres] {
+    set walk [serpentine [dict get $by_gate [lindex $entry 0]]]
+    if {!$northward} {
+      set walk [lreverse $walk]
+    }
+    lappend sequence {*}$walk
+    set northward [expr {!$northward}]
+  }
+  set total [llength $sequence]
   set groups {}
-  for {set slice 0} {$slice < $count} {incr slice} {
-    set first [expr {$slice * $total / $count}]
-    set last [expr {($slice + 1) * $total / $count - 1}]
-    lappend groups [lrange $by_x $first $last]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    lappend groups [lmap flop [lrange $sequence $first $last] {lindex $flop 0}]
   }
   return $groups
 }
 
 set chains {}
-foreach slice [slices [dict get $domains clk_core] 7] {
-  lappend chains [list clk_core [serpentine $slice]]
+foreach flops [gate_order [dict get $domains clk_core] 7] {
+  lappend chains [list clk_core $flops]
 }
-lappend chains [list clk_fabric [serpentine [dict get $domains clk_fabric]]]
+foreach flops [gate_order [dict get $domains clk_fabric] 1] {
+  lappend chains [list clk_fabric $flops]
+}
+
+# hops between subtrees
+set gate_of [dict create]
+dict for {clock flops} $domains {
+  foreach flop $flops {
+    dict set gate_of [lindex $flop 0] [lindex $flop 3]
+  }
+}
+set crossings 0
+foreach chain $chains {
+  set flops [lindex $chain 1]
+  for {set position 1} {$position < [llength $flops]} {incr position} {
+    if {[dict get $gate_of [lindex $flops $position]] ne [dict get $gate_of [lindex $flops $position-1]]} {
+      incr crossings
+    }
+  }
+}
+puts "chains: $crossings hops between clock gate subtrees"
 
 # chain ends
 # A chain that ends on the first stage of a synchronizer would carry a metastable value to
