@@ -642,7 +642,15 @@ Area by region
 Clock tree
 ----------
 
-The core clock enters on the north edge above the spine. The farthest sinks are about 210 um away, so the insertion delay has little room under its cap of 350 ps. The trunk uses large buffers on M6 and M7 that stay out of the spine, and each unit's clock gate drives from a trunk tap with a balanced subtree below it. The macros' clock pins hang on the register tree. Clock nets route with double spacing, and clock buffers are LVT.
+The core clock enters on the north edge above the spine. The farthest sinks are about 210 um away, so the insertion delay has little room under its cap of 350 ps. OpenROAD's tree builder makes the tree from LVT buffers (BUFx16f at the root, BUFx12f and BUFx16f below), with the clock wire model of M5 and clock nets on M4 to M7 with double spacing. Each unit's clock gate is moved to the centroid of its registers before the tree is built, so its subtree is short, and the builder balances the gated subtrees against the ungated register tree. The lane placement regions keep each lane's registers within about 58 x 45 um.
+
+Three branches are built by hand, because the builder would leave them early or late:
+
+- The macros' clock pins are taken off the tree before it is built. Each macro gets a buffer beside its clock pin, under one root buffer for the spine and line macros and one for the FIFO. Each root is fed from the tap of the ungated register tree that brings its macros to the registers' mean arrival.
+- In memory BIST the FIFO's write clock comes from ``clk_core`` through the write clock mux. The mux gates are placed beside the write clock pin, and the mux's core input is fed from the tap that brings the write clock pin to the BIST registers' mean arrival.
+- A register on a port path whose clock arrives more than 20 ps from the mean is moved onto a buffer of its own at the tap that brings it to the mean, since port budgets are taken from the mean arrival.
+
+The tree's buffers and inverters are kept out of all later repair, so they stay LVT.
 
 .. list-table:: Clock budgets, every corner
    :header-rows: 1

@@ -323,6 +323,57 @@ foreach inst [$block getInsts] {
 set bist_mean [expr {[tcl::mathop::+ {*}$bist_clocks] / [llength $bist_clocks]}]
 hang_balanced clkbuf_fifo_write [list $mux_input] $bist_reference [pin_name $write_clock] $bist_mean
 
+# macro roots at the registers' mean
+# The macros hang two stages below the registers' root, and in run B-4's first tree they were the
+# early end of the skew: 218 to 257 ps at the slow corner against 259 to 316 ps for the
+# registers. Each macro root is therefore fed from the tap of the ungated register tree, near the
+# root, that brings its macros to the registers' mean arrival.
+proc ungated_register_near {x y} {
+  set best NULL
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [set clock [$inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    set net [$clock getNet]
+    if {$net eq "NULL" || ![string match clknet_*_clk_core_regs* [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $clock
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no ungated register near ($x, $y)"
+  }
+  return $best
+}
+
+set register_mean [mean_clock_arrival clk_core slow]
+foreach root [list $spine_root $fifo_root] {
+  set root_buffer [$block findInst [string range [$root getName] 0 end-4]]
+  set first_macro NULL
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_macro_* [$inst getName]]} {
+      set macro_net [[$inst findITerm Y] getNet]
+      foreach pin [$macro_net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          set first_macro $pin
+        }
+      }
+    }
+  }
+  lassign [$root_buffer getLocation] root_x root_y
+  hang_balanced [$root_buffer getName]_feed [list [$root_buffer findITerm A]] \
+    [ungated_register_near $root_x $root_y] [pin_name $first_macro] $register_mean
+}
+detailed_placement
+
 # port registers
 # Sign-off holds every register on a port path within 50 ps of the mean clock arrival. The tree
 # builder puts registers beside a port pin at the end of a long leaf (u_core_reset_sync, 50.2 ps
@@ -400,7 +451,10 @@ detailed_placement
 # routing and ECO repair leave them alone too. The gates and the mux gates are not marked,
 # because repair_design stops with RSZ-3006 when a net that it buffers has a dont_touch load. The
 # gates are kept by the dont_use list.
+# The tree builder's own wire repair (-repair_clock_nets) may pick SLVT buffers, so those are
+# swapped back to LVT here.
 set clock_cells 0
+set swapped 0
 set visited [dict create]
 foreach port {clk_core clk_fabric test_tck} {
   set pending [list [[$block findBTerm $port] getNet]]
@@ -415,6 +469,10 @@ foreach port {clk_core clk_fabric test_tck} {
       if {[clock_cell $inst] || [string match ICG* [$master getName]] || $inst in $mux_gates} {
         dict set visited [$inst getName] 1
         if {[clock_cell $inst]} {
+          if {[regexp {^(.*)_SL$} [$master getName] -> base]} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_L]
+            incr swapped
+          }
           $inst setDoNotTouch 1
           incr clock_cells
         }
@@ -427,7 +485,7 @@ foreach port {clk_core clk_fabric test_tck} {
     }
   }
 }
-puts "clock buffers and inverters kept out of repair: $clock_cells"
+puts "clock buffers and inverters kept out of repair: $clock_cells, $swapped swapped from SLVT to LVT"
 report_cts -out_file $reports/5_cts_tree.txt
 
 # repair on the built tree

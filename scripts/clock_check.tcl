@@ -171,6 +171,36 @@ foreach corner {slow fast} {
     judge "gate/$corner/$name" [expr {$gated - $tap}] [dict get $limits gate] ""
     judge "leaf/$corner/$name" [expr {$deepest - $gated}] [dict get $limits leaf] "[llength $members] sinks"
   }
+
+  # arrival range of each branch, for balancing
+  set branches [dict create]
+  set gated [dict create]
+  dict for {gate members} $gate_sinks {
+    foreach iterm $members {
+      dict set gated $iterm 1
+    }
+  }
+  foreach iterm $sinks {
+    if {[dict exists $gated $iterm]} {
+      continue
+    }
+    set branch ungated
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set branch macros
+    }
+    dict lappend branches $branch [dict get $arrival $iterm]
+  }
+  dict for {gate members} $gate_sinks {
+    dict set branches [$gate getName] [lmap iterm $members {dict get $arrival $iterm}]
+  }
+  dict for {branch times} $branches {
+    if {[llength $times] == 0} {
+      continue
+    }
+    puts [format "range %-5s %-44s %7.1f to %7.1f ps, mean %7.1f, %d sinks" $corner $branch \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
 }
 
 if {$failed > 0} {
