@@ -9,8 +9,9 @@ CLOCK_CHECK = openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_che
 $(eval $(call stage_hash,cts,$(FLOW_RUN)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,groute,$(FLOW_RUN)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,route,$(FLOW_RUN)/6_1_groute.odb flow/route.tcl $(BACKEND_COMMON)))
-# The ECO stage's repair runs with ECO=repair. Its routing does not yet work on this block (run
-# B-3), so by default the routed database goes to the final views unchanged.
+# The ECO stage's repair runs with ECO=repair. Its incremental route takes about an hour a pass
+# on this block (one pass of the round tried on run B-3's database), so by default the routed
+# database goes to the final views unchanged.
 ECO ?= off
 $(eval $(call stage_hash,eco,$(FLOW_RUN)/6_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ECO)))
 $(eval $(call stage_hash,finish,$(FLOW_RUN)/7_eco.odb flow/finish.tcl $(BACKEND_COMMON)))

@@ -14,16 +14,43 @@ set block [ord::get_db_block]
 set reports build/rdc/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# routed parasitics
-# The one extraction of the kit serves both corners, read into each so that hold at the fast
-# corner sees it too.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/rdc/6_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner build/rdc/6_route.spef
+proc report_electrical {stage file} {
+  set line [format "%s: %d pins over slew, %d over capacitance" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+  puts $line
 }
+
+# routed parasitics
+# extract_parasitics rewrites every wire of the database it runs on and drops the router's
+# patches (140,386 of them on run B-3's routed database), which the detailed router and the
+# sign-off checks then read as violations. It therefore runs in a child process on the written
+# database, and this session only reads the SPEF, once for each corner. The child reads one
+# Liberty file for the units of setRC.tcl, which gives the cut layers their resistance.
+proc read_routed_parasitics {database spef} {
+  set extraction [list \
+    [list read_db $database] \
+    [list read_liberty [glob $::platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*]] \
+    [list source $::platform/setRC.tcl] \
+    [list define_process_corner -ext_model_index 0 X] \
+    [list extract_parasitics -ext_model_file $::platform/rcx_patterns.rules] \
+    [list write_spef $spef] \
+    exit]
+  file delete $spef
+  puts [exec openroad -no_init -no_splash -threads [ord::thread_count] << [join $extraction \n] 2>@1]
+  if {![file exists $spef]} {
+    error "extraction of $database failed"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_routed_parasitics build/rdc/6_route.odb build/rdc/6_route.spef
 report_corners route $reports/timing.txt
+report_electrical route $reports/7_eco_electrical.txt
 
 # ECO=off, make's default, writes the routed database on unchanged, with its timing reported.
 if {[info exists ::env(RDC_ECO)] && $::env(RDC_ECO) eq "off"} {
@@ -32,7 +59,7 @@ if {[info exists ::env(RDC_ECO)] && $::env(RDC_ECO) eq "off"} {
   exit
 }
 
-set misses 0
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner {slow fast} {
   foreach side {max min} {
     if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
@@ -46,42 +73,157 @@ if {$misses == 0} {
   exit
 }
 
-# repair
-# Cells are recorded before the repair, so that every net on a cell that was added, resized or
-# moved loses its wires and is routed again.
-set before [dict create]
+# clock tree kept out of repair
+# The tree's buffers, inverters and gates stay LVT and in place. Repair would otherwise resize
+# them on data-path slack and reroute the clock nets.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || [string match ICG* $master]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr clock_cells
+      }
+    }
+  }
+}
+puts "eco: $clock_cells clock-tree cells kept out of repair"
+
+# cells and nets before repair
+# A swap between the LVT and SLVT twins of a cell keeps its outline and pins, so the key of a
+# cell leaves out the flavour.
+proc cell_key {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [cell_key $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
+# repair
+remove_fillers
 global_route -start_incremental
+repair_design
+report_corners eco_design $reports/timing.txt
+report_electrical eco_design $reports/7_eco_electrical.txt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement -verbose
 
-set touched 0
+# legalization of new and resized cells
+# Every other cell is locked, so that the padding does not let detailed placement move cells
+# whose wires stay.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_key $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+# Only nets with a new, resized or moved cell on them, or with other pins than before, lose
+# their wires. Supply nets are special and are never touched.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-puts "eco: wires removed from $touched nets"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $nets_before $name]
+      && [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+set rerouted 0
+set clock_rerouted 0
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_rerouted
+    }
+  }
+}
+puts "eco: wires removed from $rerouted nets ($clock_rerouted clock nets)"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-global_connect
 
-# Passes 0 to 5 at most: each pass over 76,000 cells takes tens of minutes while violations are
-# spread over the block (runs B-2 and B-3).
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 5 -verbose 1
+# routing
+# A pin next to a changed cell can lose its last access point while its own net keeps its
+# wires, and the router then stops with DRT-1231. Such a net loses its wires too, and the route
+# starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 6 -verbose 1
+  } result]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if {$pins eq "" || $attempt == 3} {
+    error $result
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "eco: wires removed from [[$iterm getNet] getName] for $pin"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
 check_antennas -report_file $reports/7_eco_antennas.txt
 
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 write_db build/rdc/7_eco.odb
+
+# timing on the new extraction
+read_routed_parasitics build/rdc/7_eco.odb build/rdc/7_eco.spef
+report_corners eco $reports/timing.txt
+report_electrical eco $reports/7_eco_electrical.txt
