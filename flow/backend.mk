@@ -4,7 +4,9 @@ SIGNOFF_OUT ?= build/signoff/rdc
 SIGNOFF_ARGS ?=
 CLOCK_CHECK = openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_check.tcl
 
-.PHONY: cts groute route eco finish gds signoff clock-check clock-check-selftest ir-map ir-map-selftest
+IR_RUN ?= B-4
+
+.PHONY: cts groute route eco finish gds signoff clock-check clock-check-selftest ir-map ir-map-selftest ir-notes
 
 $(eval $(call stage_hash,cts,$(FLOW_RUN)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,groute,$(FLOW_RUN)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON)))
@@ -103,14 +105,27 @@ signoff: $(FLOW_RUN)/final.gds $(MACRO_LIBS)
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(FLOW_RUN)/final.v XPROP_OUT=build/xprop/final || status=1; \
 	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(FLOW_RUN)/final.v || status=1; \
 	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(FLOW_RUN)/final.v ACTIVITY_OUT=build/activity/final || status=1; \
-	$(MAKE) --no-print-directory ir-map || status=1; \
+	$(MAKE) --no-print-directory ir-notes || status=1; \
 	exit $$status
 
-# drop maps of both rails from the sign-off run's power-virus analysis, at the slow corner's 0.63 V
+# drop maps of both rails from the sign-off run's power-virus analysis, at the slow corner's 0.63 V,
+# with the bumps of both rails and the macro outlines of the final database
 ir-map:
+	CHECK_DB=$(FLOW_RUN)/final.odb UNIT_CSV=$(FLOW_RUN)/reports/unit_map.csv \
+	  openroad -no_init -exit scripts/unit_map.tcl > $(FLOW_LOG)/unit_map.log 2>&1 || (tail $(FLOW_LOG)/unit_map.log; false)
 	for net in VDD VSS; do \
-	  $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv 0.63 $(FLOW_RUN)/reports/ir_$$net.png || exit 1; \
+	  $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv 0.63 $(FLOW_RUN)/reports/ir_$$net.png \
+	    --bumps flow/bump_map.csv --macros $(FLOW_RUN)/reports/unit_map.csv || exit 1; \
 	done
+
+# hot-spot notes of the same run: drop, power split, bump currents, channel tracks and clock cells
+ir-notes: ir-map
+	CHECK_DB=$(FLOW_RUN)/final.odb CHANNEL_CSV=$(FLOW_RUN)/reports/ir_channel.csv \
+	  CLOCK_CSV=$(FLOW_RUN)/reports/ir_clock_cells.csv openroad -no_init -exit scripts/ir_channel.tcl \
+	  > $(FLOW_LOG)/ir_channel.log 2>&1 || (tail $(FLOW_LOG)/ir_channel.log; false)
+	$(PYTHON) scripts/ir_notes.py $(SIGNOFF_OUT) $(FLOW_RUN)/reports/ir_notes.rst --run $(IR_RUN) \
+	  --units $(FLOW_RUN)/reports/unit_map.csv --channel $(FLOW_RUN)/reports/ir_channel.csv \
+	  --clock-cells $(FLOW_RUN)/reports/ir_clock_cells.csv --clock-report $(FLOW_RUN)/reports/final_clock.txt
 
 # The map must fail on a voltage file that has a line it can't read.
 ir-map-selftest:
