@@ -445,6 +445,11 @@ dict for {leaf pins} $off_mean {
 }
 detailed_placement
 
+# Supply pins are tied before the tree's cells get dont_touch, because global_connect skips
+# dont_touch instances (ODB-0383): run B-4's three hand-placed balancing buffers went to sign-off
+# with their VDD and VSS pins on no net.
+global_connect
+
 # clock cells out of repair
 # Repair after the tree swapped six clock buffers to SLVT in run B-3, where clock buffers are LVT.
 # Every buffer and inverter of the clock trees is marked dont_touch in the database, so global

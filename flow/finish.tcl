@@ -20,6 +20,20 @@ foreach flavour {L SL} {
 filler_placement $fill_cells
 global_connect
 
+# Every supply pin must be on its net. global_connect passes over dont_touch instances with a
+# warning only.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins on no net: [lrange $floating 0 9]"
+}
+
 # final checks
 check_placement -verbose
 check_power_grid -net VDD
