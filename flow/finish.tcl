@@ -18,7 +18,19 @@ foreach flavour {L SL} {
   }
 }
 filler_placement $fill_cells
+
+# global_connect passes over dont_touch instances, so the tree's cells are released for it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Every supply pin must be on its net. global_connect passes over dont_touch instances with a
 # warning only.

@@ -50,10 +50,18 @@ Implementation runs
      - 0
      - 7 (router), 33,531 (sign-off routing check)
      - 15,412 (56%)
+   * - B-4
+     - GDS and full sign-off
+     - -1.2 (SS, sign-off)
+     - -0.002
+     - -4.5 FF, every mode
+     - 0
+     - 1 (router), 0 (sign-off routing check)
+     - 15,402 (56%)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`.
 
-``signoff.csv`` holds the main figures of run B-3's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
+``signoff.csv`` holds the main figures of run B-4's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
 
 Verification runs
 =================
@@ -85,3 +93,11 @@ Verification runs
      - ``python3 scripts/unit_cells.py``, then ``signoff run signoff/rdc.toml --only lock,design,bench`` with ``LANES`` 4
      - 60,939 cells at 4 lanes, 12 of 12 bench runs pass, ``bench_stripe_cycles`` 1,137
      - :doc:`f5-four-lanes`
+   * - F-6
+     - ``make activity``, ``make activity-idle`` and their self-tests; ``signoff run signoff/rdc.toml --only mutants``
+     - every macro accessed and every gate open in 36,045 of 36,045 cycles, lanes busy 34,335 to 34,413 cycles; mutants 29 of 30 and 19 of 20 caught
+     - :doc:`b4-closure-pass`
+   * - F-7
+     - ``make gatesim-final``, ``make scan-shift`` and ``make xprop`` on run B-3's final netlist
+     - 12 of 12 gate-level runs pass, 8 chains (1,629 to 1,630 flops, and 172 on ``clk_fabric``) shift clean, no unknown control output after 3,382 core cycles
+     - :doc:`b4-closure-pass`

@@ -2,43 +2,44 @@
 
 Leverkusen-RDC is the compressed raw-image decoder at the input of a camera SoC's ISP. The ISP writes sensor frames to DRAM in a visually lossless compressed form, and this block reads them back over a 64-bit AXI4-Stream port and restores linear Bayer raw at two 16-bit pixels per core cycle. It decodes code-block bit planes in four parallel lanes, rebuilds each 256 x 8 tile stripe with three levels of the reversible 5/3 inverse lifting, and applies a per-channel inverse variance-stabilizing curve and black level. The block is `rdc`, one flat partition in ASAP7 at 1.0 GHz with about 50,000 cells and 12 SRAM macros.
 
-![Routed layout](runs/b3-routed.png)
+![Final layout, cells coloured by unit](runs/b4-units.png)
 
-The routed block on M4 to M7 (run B-3): the power straps, the two band-buffer pages across the spine channel at the north edge, the three line macros beside page 1 and the FIFO on the west edge.
+The final layout of run B-4, cells coloured by unit: four lanes west of and below the band-buffer spine, the parser and configuration sets between them, the lifting engines east of the spine and the VST at the south-east corner. The macros are outlined and named.
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section). The first full pass (run B-3) reached a routed GDS, and `signoff run signoff/rdc.toml` was run on it in full, in the modes `func`, `shift` and `mbist`. The block is not signed off. That run ended in SIGNOFF FAIL, before `signoff/pending` existed. Every item that failed is now listed there with its figure, and the same run repeated with the list ends in SIGNOFF OPEN (open: routing, drc, lvs, slack, clocks, electrical).
+The RTL is frozen (see the specification's RTL freeze section). The block is not signed off. Run B-4 (commit e138b84, record in `runs/b4-closure-pass.rst`) took the frozen netlist to a routed GDS with lane placement regions, a balanced macro clock, the memory BIST paths timed in the flow and a stream-out that keeps every shape. Its full sign-off run ended SIGNOFF FAIL: routing, DRC and LVS are now clean, and what fails is on `signoff/pending` with its figure. Open: setup -1.2 ps and hold -4.5 ps on a few endpoints (the ECO stage's repair is not in the default path), 141 slew misses, clock slew at TT, the clock skew and insertion of the own clock check, and six floating supply pins of three clock buffers, which also stopped the IR analysis (fixed in the flow, not rerun).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Stripe period, first pixel to first pixel | at most 1,150 cycles | 1,137 cycles (4 lanes) | bench run `test=workload`, F-5 |
-| Bench runs on the RTL and on both netlists | all pass | 12 of 12 on the RTL, gatesim 24 of 24 | B-3 sign-off |
-| RTL line and branch coverage | 90% | 99.2% of lines, 96.4% of branches | B-3 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | B-3 sign-off |
-| Cells | about 50,000 planned, 100,000 at most | 75,086 synthesized, 81,322 placed | B-3 sign-off |
-| Die | 3:2 at 53% starting utilization | 208.98 x 139.32 um | P-1, B-3 |
-| Utilization | 53% at the first placement | 54% placed, 56% routed | B-3 |
-| SLVT share | at most 35% | 0.1% of 81,322 cells | B-3 |
-| Setup slack, every mode and corner | not negative | -21.7 ps (`func` and `mbist` at SS, 31 endpoints) | B-3 sign-off |
-| Hold slack, every mode and corner | not negative | -30.5 ps (`func` and `shift` at FF, 375 endpoints), -202.7 ps (`mbist` at SS, FIFO write port) | B-3 sign-off |
-| Slew and capacitance | Liberty and SDC limits | 188 pins over the 320 ps slew limit at SS, 2 over capacitance in `mbist` | B-3 sign-off |
-| Core insertion delay, every corner | at most 350 ps | 256.5 ps SS, 153.7 ps FF (extracted) | B-3, `make clock-check` on the final database |
-| Core skew, every corner | at most 80 ps | 87.3 ps SS, 50.3 ps FF | same |
-| Port-register clock skew | at most 50 ps | 50.2 ps (`u_core_reset_sync`) | B-3 sign-off |
-| Static IR drop at power-virus power | at most 2.4% per rail | VDD 1.13% (7.1 mV), VSS 0.94% (5.9 mV) | B-3 sign-off |
-| Power, power-virus workload | reported | 55.1 mW (25.1 mW of macros) | B-3 sign-off |
-| Routing | no violation | 7 violations left by the router, 33,531 markers from the sign-off check (mostly corner spacing) | B-3 sign-off |
-| DRC | no violation | 18,267 markers beyond a stock block's classes in 59 of 294 windows, mostly V1 enclosure by M2 | B-3 sign-off |
-| LVS | every pin on its net | 6 M2 wires of the database missing from the GDS | B-3 sign-off |
-| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-3, `make scan-shift` |
-| No unknown control output after reset, final netlist | none | none after 3,382 core cycles | B-3, `make xprop` |
+| Bench runs on the RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 | B-4 sign-off, e138b84 |
+| RTL line and branch coverage | 90% | pass (3 of 3 items) | B-4 sign-off, e138b84 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | F-6 |
+| Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, lanes busy 95% | F-6 |
+| Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-4 sign-off (goals pass) |
+| Utilization | 53% at the first placement | 54% placed, 56% routed | B-4 |
+| SLVT share | at most 35% | 0.4% at placement | B-4 |
+| Setup slack, every mode and corner | not negative | -1.2 ps (`func` and `mbist` at SS, 2 endpoints), open | B-4 sign-off, e138b84 |
+| Hold slack, every mode and corner | not negative | -4.5 ps (FF, 6 endpoints, every mode), open | B-4 sign-off, e138b84 |
+| Slew and capacitance | Liberty and SDC limits | 141 pins over the 320 ps slew limit at SS (worst 405.2 ps), open; capacitance pass | B-4 sign-off, e138b84 |
+| Clock slew | 60 ps at TT | 81.7 ps on 5 pins of `u_lift_l1`, open | B-4 sign-off, e138b84 |
+| Port-register clock skew | at most 50 ps | pass | B-4 sign-off, e138b84 |
+| Core insertion delay, every corner | at most 350 ps | 353.5 ps SS, 248.8 ps FF (extracted), open | B-4, `make clock-check` on the final database |
+| Core skew, every corner | at most 80 ps | 105.5 ps SS, 93.7 ps FF, open | same |
+| Static IR drop at 1.25 times power-virus power | at most 3% per rail | not measured in B-4 (six floating supply pins); B-3: VDD 1.42%, VSS 1.18% | B-3 sign-off, 24acf37 |
+| Power, power-virus workload | reported | 55.0 mW | B-4 sign-off, e138b84 |
+| Routing | no violation | 0 (sign-off router check), 1 left by the router | B-4 sign-off, e138b84 |
+| DRC | no class beyond a stock block's | none | B-4 sign-off, e138b84 |
+| LVS | every pin on its net | pass | B-4 sign-off, e138b84 |
+| Grid | every supply pin on its net | 6 pins of 3 clock buffers on no net, open | B-4 sign-off, e138b84 |
+| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-4, `make scan-shift` |
+| No unknown control output after reset, final netlist | none | none | B-4, `make xprop` |
+| `tap` and `mbist` on the final netlist | pass | 12 of 12 on run B-3's netlist | F-7 |
 
-The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures.
-
-Still open: timing closure in every mode (setup, hold and slew, and the memory BIST hold at the FIFO's write port), the clock skew at SS, the corner-spacing and V1-enclosure markers that the sign-off routing check and the DRC deck find, the six wires that the GDS loses, and a working ECO stage. `runs/` records each run, and `runs/signoff.csv` holds the sign-off run's figures as written by `signoff run --record`.
+The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-4's sign-off figures as written by `signoff run --record`.
 
 ## Layout of the repository
 
@@ -47,17 +48,17 @@ Still open: timing closure in every mode (setup, hold and slew, and the memory B
 | `rtl/` | SystemVerilog RTL, one module per file, top `rdc` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, encoder, case generator and cycle schedule (Python) |
-| `tests/` | generated bench cases, model tests, the ingress flush check |
+| `tests/` | generated bench cases, model tests, the ingress flush check, the power-virus activity count |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell, for simulation only |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | synthesis configuration and the Tcl stages of the implementation flow |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
 ## Tools
 
-The project needs the tools installed on an ASAP7 implementation machine: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`), Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only a run that ends in `SIGNOFF PASS` is signed off.
+The project needs the tools installed on an ASAP7 implementation machine: Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`), Python 3 with pytest, KLayout, and the `signoff` command, which is the project's sign-off. Only a run that ends in `SIGNOFF PASS` is signed off.
 
 ## Use
 
@@ -65,10 +66,12 @@ The test command, which CI runs on every change:
 
     make test
 
-It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. On 8 threads it takes about 25 minutes.
+It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. On 4 threads it took 27 minutes.
 
-The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check and the IR maps. By default the routed database goes to the final views without the ECO stage's repair, as in run B-3, since that stage's routing does not yet work on this block. `ECO=repair` runs it, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 8 threads the routing takes over two hours and the sign-off run 41 minutes. `make clock-check` measures the insertion delay, skew and stage budgets of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
+The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the routed database goes to the final views without the ECO stage's repair (`ECO=off`), because the ECO's incremental route takes about an hour a pass on this block. `ECO=repair` runs it, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 8 threads the detailed route takes about two hours and the sign-off run about 45 minutes. Each stage reruns when the content of its inputs changes.
 
-`python3 scripts/unit_cells.py DIR` gives the cell count of every unit, and `openroad -no_init -exit scripts/region_density.tcl` the density of each floorplan region. `scripts/layout_picture.py` draws the layout picture from a DEF.
+`make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes). `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
+
+`python3 scripts/unit_cells.py DIR` gives the cell count of every unit, and `openroad -no_init -exit scripts/region_density.tcl` the density of each floorplan region. `scripts/unit_map.tcl` and `scripts/unit_picture.py` draw the layout coloured by unit, and `scripts/marker_picture.py` draws sign-off's routing and deck markers over the die.
 
 `make cases` regenerates `tests/cases/` from the reference model.
