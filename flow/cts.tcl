@@ -108,18 +108,17 @@ foreach iterm [$core_clock getITerms] {
 }
 
 # macro clock pins back on the register tree
-# The macros hang on the ungated register tree as a subtree of their own, two stages deep like the
-# registers below the same net: one root buffer for the spine and one for the FIFO, then a buffer
-# beside each clock pin (25 fF).
+# Each macro clock pin gets a buffer beside it (25 fF). In run B-4 the spine's eleven macros hung
+# on one root buffer fed at a single macro's arrival, and they spread from 266 ps (the FIFO's read
+# clock) to 365 ps (lifting level 1's line macro) at the slow corner in the global-route estimate,
+# the early and the late end of the tree's 105.5 ps skew. Each leaf buffer is therefore balanced
+# on its own below: first fed from the registers' root net, then moved to the tap of a nearby
+# ungated register's branch that brings its own macro pin to the registers' mean arrival.
 set registers_root [$block findInst clkbuf_0_clk_core_regs]
 if {$registers_root eq "NULL"} {
   error "no root buffer for the ungated registers"
 }
 set feed [[$registers_root findITerm A] getNet]
-set fifo [find_macros fakeregfile_64x64 *]
-set spine [concat [find_macros fakeram7_128x64 *] [find_macros fakeregfile_128x64 *]]
-set box [[lindex [find_macros fakeram7_128x64 *page0*] 0] getBBox]
-set channel_x [expr {[$box xMax] + round(4 * $dbu)}]
 
 proc clock_buffer {master name input x y} {
   set block [ord::get_db_block]
@@ -133,30 +132,16 @@ proc clock_buffer {master name input x y} {
   return $net
 }
 
-set spine_y 0.0
-foreach macro $spine {
-  set box [$macro getBBox]
-  set spine_y [expr {$spine_y + ([$box yMin] + [$box yMax]) / 2.0}]
-}
-set spine_y [expr {$spine_y / [llength $spine]}]
-set spine_root [clock_buffer BUFx24_ASAP7_75t_L clkbuf_macro_spine $feed $channel_x $spine_y]
-lassign [[$fifo findITerm rclk] getAvgXY] found fifo_x fifo_y
-set fifo_root [clock_buffer BUFx24_ASAP7_75t_L clkbuf_macro_fifo $feed \
-  [expr {([[$registers_root getBBox] xMin] + $fifo_x) / 2.0}] $fifo_y]
-
+set macro_leaves {}
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
   set name [string map {. _ \\ {} [ {} ] {}} "[$inst getName]_[[$iterm getMTerm] getName]"]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  if {[[$inst getMaster] isBlock]} {
-    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-    set x [expr {$pin_x + $side * 2.5 * $dbu}]
-  } else {
-    set x $pin_x
-  }
-  set root [expr {$inst eq $fifo ? $fifo_root : $spine_root}]
-  set net [clock_buffer BUFx16f_ASAP7_75t_L clkbuf_macro_$name $root $x $pin_y]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set x [expr {$pin_x + $side * 2.5 * $dbu}]
+  set net [clock_buffer BUFx16f_ASAP7_75t_L clkbuf_macro_$name $feed $x $pin_y]
   $iterm connect $net
+  lappend macro_leaves [list clkbuf_macro_$name $iterm]
 }
 global_connect
 detailed_placement
@@ -323,11 +308,9 @@ foreach inst [$block getInsts] {
 set bist_mean [expr {[tcl::mathop::+ {*}$bist_clocks] / [llength $bist_clocks]}]
 hang_balanced clkbuf_fifo_write [list $mux_input] $bist_reference [pin_name $write_clock] $bist_mean
 
-# macro roots at the registers' mean
-# The macros hang two stages below the registers' root, and in run B-4's first tree they were the
-# early end of the skew: 218 to 257 ps at the slow corner against 259 to 316 ps for the
-# registers. Each macro root is therefore fed from the tap of the ungated register tree, near the
-# root, that brings its macros to the registers' mean arrival.
+# macro leaves at the registers' mean
+# Each macro's leaf buffer is fed from the tap of the ungated register tree, near its macro, that
+# brings the macro's clock pin to the registers' mean arrival.
 proc ungated_register_near {x y} {
   set best NULL
   set best_distance 1e18
@@ -354,23 +337,65 @@ proc ungated_register_near {x y} {
 }
 
 set register_mean [mean_clock_arrival clk_core slow]
-foreach root [list $spine_root $fifo_root] {
-  set root_buffer [$block findInst [string range [$root getName] 0 end-4]]
-  set first_macro NULL
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clkbuf_macro_* [$inst getName]]} {
-      set macro_net [[$inst findITerm Y] getNet]
-      foreach pin [$macro_net getITerms] {
-        if {[[[$pin getInst] getMaster] isBlock]} {
-          set first_macro $pin
-        }
-      }
-    }
+foreach leaf $macro_leaves {
+  lassign $leaf name macro_pin
+  set buffer [$block findInst $name]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  hang_balanced ${name}_feed [list [$buffer findITerm A]] [ungated_register_near $pin_x $pin_y] \
+    [pin_name $macro_pin] $register_mean
+}
+detailed_placement
+
+# late gated branches
+# In run B-4 the lifting engines' gated branches were the late end of the registers, 302 to 363 ps
+# at the slow corner against 281 to 328 ps for the ungated registers (global-route estimate): their
+# gates sit east of the spine, at the end of trunks of about 189 ps. A gate whose registers arrive
+# more than 15 ps after the registers' mean is hung on a buffer of its own, fed from the tap above
+# it that brings the register nearest its branch's mean arrival to the registers' mean.
+set register_mean [mean_clock_arrival clk_core slow]
+set index 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
   }
-  lassign [$root_buffer getLocation] root_x root_y
-  hang_balanced [$root_buffer getName]_feed [list [$root_buffer findITerm A]] \
-    [ungated_register_near $root_x $root_y] [pin_name $first_macro] $register_mean
+  set gate_clock [$gate findITerm CLK]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[$gate_clock getNet] eq "NULL" || $gated eq "NULL"} {
+    continue
+  }
+  set arrivals {}
+  foreach member [sinks_below $gated] {
+    set member_clock [$member findITerm CLK]
+    if {$member_clock eq "NULL"} {
+      continue
+    }
+    if {[catch {clock_arrival [pin_name $member_clock]} arrival]} {
+      # a gate of another clock
+      set arrivals {}
+      break
+    }
+    lappend arrivals [list $member_clock $arrival]
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  set branch_mean 0.0
+  foreach pair $arrivals {
+    set branch_mean [expr {$branch_mean + [lindex $pair 1]}]
+  }
+  set branch_mean [expr {$branch_mean / [llength $arrivals]}]
+  if {$branch_mean - $register_mean <= 15.0} {
+    continue
+  }
+  set measure [lindex [lsort -real -index 1 [lmap pair $arrivals {
+    list [lindex $pair 0] [expr {abs([lindex $pair 1] - $branch_mean)}]
+  }]] 0 0]
+  puts [format "%s: branch mean %.1f ps against %.1f ps" [$gate getName] $branch_mean $register_mean]
+  # A gate with no buffer above it has no tap to move to and stays where the tree put it.
+  if {[catch {hang_balanced clkbuf_gate_$index [list $gate_clock] $gate_clock [pin_name $measure] $register_mean} message]} {
+    puts "[$gate getName] not moved: $message"
+  }
+  incr index
 }
 detailed_placement
 

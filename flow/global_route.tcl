@@ -29,8 +29,11 @@ pin_access
 global_route -congestion_report_file $reports/6_groute_congestion.rpt -congestion_iterations 50 -verbose
 
 # repair on routed parasitics
+# Run B-4 went to sign-off with 141 pins over the 320 ps slew limit at SS (worst 405.2 ps, 27%
+# over), all after this repair had passed them on the global-route estimate. The repair therefore
+# keeps 25% of slew and 20% of capacitance in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_design.rpt
@@ -39,9 +42,10 @@ estimate_parasitics -global_routing
 report_corners groute_design $reports/timing.txt
 # The global-route estimate read setup within 2 ps of extraction (median, near-critical
 # endpoints of run B-3) but up to 50 ps better at the 95th percentile, and hold within 3 ps
-# (6 ps at worst), so setup keeps 15 ps and hold 5 ps of margin here.
-repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# (6 ps at worst), so setup kept 15 ps and hold 5 ps of margin here in run B-4. B-4 then
+# signed off at -1.2 ps setup at SS and -4.5 ps hold at FF, so the margins go to 20 ps and 12 ps.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
