@@ -58,8 +58,16 @@ Implementation runs
      - 0
      - 1 (router), 0 (sign-off routing check)
      - 15,402 (56%)
+   * - B-5
+     - tree and global route; detailed route not recorded
+     - +12.9 (SS, global-route estimate)
+     - 0.0
+     - +11.3 FF (global-route estimate)
+     - 0
+     - not recorded
+     - not recorded
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`.
 
 ``signoff.csv`` holds the main figures of run B-4's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
 

@@ -1,0 +1,98 @@
+===========================================================
+B-5: macro leaves balanced one by one, global-route margins
+===========================================================
+
+``make gds FLOW_THREADS=8`` from an empty build folder at commit 1954415: synthesis to placement
+unchanged from run B-4, then the tree, global routing and detailed routing with the changes below.
+This record holds the figures of the tree and global-route stages. Detailed routing was still
+running when it was written; the routed figures and the sign-off run are not part of it.
+
+Changes against run B-4
+=======================
+
+- Tree (``flow/cts.tcl``): each of the 15 macro clock pins gets a leaf buffer fed at the tap of a
+  nearby ungated register's branch that brings that pin to the registers' mean arrival. In B-4 the
+  spine's macros hung on one root buffer balanced on a single macro, and they were both ends of its
+  skew (266 to 365 ps at SS in the global-route estimate). A gate whose registers arrive more than
+  15 ps after the registers' mean is moved to an earlier tap.
+- Global-route repair (``flow/global_route.tcl``): ``repair_design`` keeps 25% of slew and 20% of
+  capacitance in hand, since B-4 signed off 141 pins up to 27% over the 320 ps slew limit that this
+  repair had passed; setup margin 15 to 20 ps and hold margin 5 to 12 ps, after B-4's -1.2 ps setup
+  and -4.5 ps hold.
+
+Stage figures
+=============
+
+Timing from ``report_corners`` in ``build/rdc/reports/timing.txt``; clock figures from
+``scripts/clock_check.tcl`` on each stage's database (slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Hold WNS FF
+     - Insertion SS
+     - Skew SS
+     - Macro arrivals SS
+   * - tree, after repair (placement estimate)
+     - -16.7 ps
+     - +9.8 ps
+     - 353.4 ps
+     - 108.4 ps
+     - 245.0 to 322.6 ps
+   * - global route, after repair (global-route estimate)
+     - +12.9 ps
+     - +11.3 ps
+     - 471.3 ps
+     - 215.7 ps
+     - 255.7 to 326.4 ps
+
+Global routing ended with no overflow on any layer (31.8% of resources used, M2 55.2%, M3 47.3%),
+791,161 um of wire. Its repair found 415 slew and 1 capacitance violations within the new margins
+and inserted 752 buffers on 377 nets, then 819 hold buffers.
+
+Diagnosis: the tree is balanced on the wrong estimate
+=====================================================
+
+The macro leaves came out within the registers' spread, as intended: 245.0 to 322.6 ps at the tree
+and 255.7 to 326.4 ps after global routing, against 245.0 to 364.6 ps in B-4. The skew grew
+elsewhere. Arrival ranges at SS by branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Tree (placement estimate)
+     - Global route
+   * - ungated registers
+     - 286.8 to 353.4 ps
+     - 298.2 to 403.1 ps
+   * - ``u_lift_l1``
+     - 267.9 to 284.8 ps
+     - 352.7 to 398.4 ps
+   * - ``u_lift_l2``
+     - 271.8 to 285.4 ps
+     - 365.7 to 397.2 ps
+   * - ``u_lift_l3``
+     - 266.0 to 298.4 ps
+     - 362.7 to 471.3 ps
+   * - ``u_vst``
+     - 261.7 to 274.1 ps
+     - 323.1 to 335.2 ps
+   * - lanes 0 to 3
+     - 270.0 to 299.6 ps
+     - 277.1 to 310.8 ps
+
+The trunks to the lifting engines' gates, east of the spine, read 152 ps at the tree and 241 ps
+after global routing, and ``u_lift_l3``'s leaf 124 ps and 205 ps. The lanes and the parser, near the
+root, moved by 5 to 15 ps. The placement estimate prices a clock wire at its straight length on
+M5 (``set_wire_rc -clock -layer M5``); the routed trunks to the east detour round the macro spine,
+so the longest branches are underpriced by about 90 ps, and no gate was found late at the tree
+(the 15 ps rule never fired). Balancing on the placement estimate therefore cannot close the
+skew on this floorplan. The next fix is to balance after global routing, on the global-route
+estimate, which read within 7 ps of extraction on B-4's skew, with an incremental global route
+after the moved buffers.
+
+This is the third attempt at the own clock check's skew limit: B-3 (87.3 ps, extracted), B-4
+(105.5 ps, extracted) and B-5 (215.7 ps, global-route estimate). The best figure is B-3's.
