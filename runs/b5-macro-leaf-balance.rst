@@ -4,8 +4,8 @@ B-5: macro leaves balanced one by one, global-route margins
 
 ``make gds FLOW_THREADS=8`` from an empty build folder at commit 1954415: synthesis to placement
 unchanged from run B-4, then the tree, global routing and detailed routing with the changes below.
-This record holds the figures of the tree and global-route stages. Detailed routing was still
-running when it was written; the routed figures and the sign-off run are not part of it.
+This record holds the figures of the tree, global-route and detailed-route stages and the own clock
+check on the final database. The sign-off run on this database is not part of it.
 
 Changes against run B-4
 =======================
@@ -94,5 +94,15 @@ skew on this floorplan. The next fix is to balance after global routing, on the 
 estimate, which read within 7 ps of extraction on B-4's skew, with an incremental global route
 after the moved buffers.
 
+Detailed routing and the final database
+=======================================
+
+The router (8 threads, 7,438 s) ended its seven passes with 23,450, 3,191, 2,197, 80, 3, 3 and 1
+violations. ``scripts/clock_check.tcl`` on the final database (extracted) read 459.9 ps insertion
+and 225.3 ps skew at SS, 345.1 ps and 197.2 ps at FF, with the same shape as the global-route
+estimate: the lifting engines' branches at 334.6 to 459.9 ps at SS against 260.8 to 294.8 ps for
+the lanes and 234.6 to 301.6 ps for the macros. The extraction read the skew 9.6 ps above the
+global-route estimate, which supports balancing on that estimate.
+
 This is the third attempt at the own clock check's skew limit: B-3 (87.3 ps, extracted), B-4
-(105.5 ps, extracted) and B-5 (215.7 ps, global-route estimate). The best figure is B-3's.
+(105.5 ps, extracted) and B-5 (225.3 ps, extracted). The best figure is B-3's.

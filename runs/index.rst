@@ -59,12 +59,12 @@ Implementation runs
      - 1 (router), 0 (sign-off routing check)
      - 15,402 (56%)
    * - B-5
-     - tree and global route; detailed route not recorded
+     - routed final database; sign-off not recorded
      - +12.9 (SS, global-route estimate)
      - 0.0
      - +11.3 FF (global-route estimate)
      - 0
-     - not recorded
+     - 1 (router)
      - not recorded
 
 Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`.

@@ -8,7 +8,7 @@ The final layout of run B-4, cells coloured by unit: four lanes west of and belo
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section). The block is not signed off. Run B-4 (commit e138b84, record in `runs/b4-closure-pass.rst`) took the frozen netlist to a routed GDS with lane placement regions, a balanced macro clock, the memory BIST paths timed in the flow and a stream-out that keeps every shape. Its full sign-off run ended SIGNOFF FAIL: routing, DRC and LVS are now clean, and what fails is on `signoff/pending` with its figure. Open: setup -1.2 ps and hold -4.5 ps on a few endpoints (the ECO stage's repair is not in the default path), 141 slew misses, clock slew at TT, the clock skew and insertion of the own clock check, and six floating supply pins of three clock buffers, which also stopped the IR analysis (fixed in the flow, not rerun). Run B-5 (commit 1954415, record in `runs/b5-macro-leaf-balance.rst`) balanced each macro's clock leaf on its own and widened the global-route repair margins; it reached global routing with setup +12.9 ps and hold +11.3 ps in the estimate and no overflow, but the own clock check read 215.7 ps skew there, because the tree is balanced on the placement estimate, which underprices the trunks to the lifting engines by about 90 ps. The clock skew has now missed in three runs (best: B-3, 87.3 ps), so it stays open with that figure, and the block is not signed off.
+The RTL is frozen (see the specification's RTL freeze section). The block is not signed off. Run B-4 (commit e138b84, record in `runs/b4-closure-pass.rst`) took the frozen netlist to a routed GDS with lane placement regions, a balanced macro clock, the memory BIST paths timed in the flow and a stream-out that keeps every shape. Its full sign-off run ended SIGNOFF FAIL: routing, DRC and LVS are now clean, and what fails is on `signoff/pending` with its figure. Open: setup -1.2 ps and hold -4.5 ps on a few endpoints (the ECO stage's repair is not in the default path), 141 slew misses, clock slew at TT, the clock skew and insertion of the own clock check, and six floating supply pins of three clock buffers, which also stopped the IR analysis (fixed in the flow, not rerun). Run B-5 (commit 1954415, record in `runs/b5-macro-leaf-balance.rst`) balanced each macro's clock leaf on its own and widened the global-route repair margins; it reached global routing with setup +12.9 ps and hold +11.3 ps in the estimate and no overflow, but the own clock check read 215.7 ps skew there and 225.3 ps on the extracted final database, because the tree is balanced on the placement estimate, which underprices the trunks to the lifting engines by about 90 ps. The clock skew has now missed in three runs (best: B-3, 87.3 ps), so it stays open with that figure, and the block is not signed off.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The RTL is frozen (see the specification's RTL freeze section). The block is not
 | Clock slew | 60 ps at TT | 81.7 ps on 5 pins of `u_lift_l1`, open | B-4 sign-off, e138b84 |
 | Port-register clock skew | at most 50 ps | pass | B-4 sign-off, e138b84 |
 | Core insertion delay, every corner | at most 350 ps | 353.5 ps SS, 248.8 ps FF (extracted), open | B-4, `make clock-check` on the final database |
-| Core skew, every corner | at most 80 ps | 105.5 ps SS, 93.7 ps FF, open (B-5: 215.7 ps SS in the global-route estimate; best of three runs B-3, 87.3 ps) | same; B-5 global route, 1954415 |
+| Core skew, every corner | at most 80 ps | 105.5 ps SS, 93.7 ps FF, open (B-5: 225.3 ps SS extracted; best of three runs B-3, 87.3 ps) | same; B-5 final database, 1954415 |
 | Static IR drop at 1.25 times power-virus power | at most 3% per rail | not measured in B-4 (six floating supply pins); B-3: VDD 1.42%, VSS 1.18% | B-3 sign-off, 24acf37 |
 | Power, power-virus workload | reported | 55.0 mW | B-4 sign-off, e138b84 |
 | Routing | no violation | 0 (sign-off router check), 1 left by the router | B-4 sign-off, e138b84 |
