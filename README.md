@@ -39,7 +39,7 @@ The RTL is frozen (see the specification's RTL freeze section). The block is not
 | No unknown control output after reset, final netlist | none | none | B-4, `make xprop` |
 | `tap` and `mbist` on the final netlist | pass | 12 of 12 on run B-3's netlist | F-7 |
 
-The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-4's sign-off figures as written by `signoff run --record`.
+The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-5's sign-off figures as written by `signoff run --record`; run B-5's sign-off (SIGNOFF FAIL: setup -1.6 ps, hold -8.5 ps at FF, 3 slew pins, clock slew 100.6 ps at TT, one M3 corner-spacing marker; grid and IR pass) is in `runs/b5-macro-leaf-balance.rst`, and `signoff/pending` quotes it.
 
 ## Layout of the repository
 
