@@ -43,6 +43,74 @@ proc sinks_below {net} {
   return $found
 }
 
+# distant registers on a gate of their own
+# Most of u_config's 926 registers sit east of the spine (x 135 to 170 um), and 28 sit at the west
+# edge (x 2 to 11 um). In run B-7 the tree reached those from its east branches over two nets of
+# about 160 um each, and their leaf (clknet_leaf_44_u_config.gated_clk, 10 registers) was the late
+# end of the skew at sign-off's extraction: 318.6 ps at SS, 26 ps after the next leaf, and a
+# tap-to-leaf delay of 175.4 ps against the specification's 160 ps. The global-route estimate had
+# put the same leaf in the middle of the gate's range. A gate's registers that lie more than
+# 100 um from the median of its registers therefore get a copy of the gate, with the same enable
+# and test pins, placed at their centroid; the tree then reaches them through a subtree of their own.
+# On run B-7's placement that copies five gates: u_config's (28 of 926 registers), u_parser's
+# (27 of 314), u_lift_l3's (28 of 764), u_lift_l1's (12 of 989) and lane 3's (6 of 1,610).
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set members [sinks_below $gated]
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign [$member getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set center_x [median $xs]
+  set center_y [median $ys]
+  set far {}
+  foreach member $members {
+    lassign [$member getLocation] x y
+    if {abs($x - $center_x) + abs($y - $center_y) > 100 * $dbu} {
+      lappend far $member
+    }
+  }
+  if {[llength $far] < 4 || [llength $far] > [llength $members] / 4} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+  set copy_net [odb::dbNet_create $block "[$gated getName]_far"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  foreach member $far {
+    set pin [$member findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $gated} {
+      error "[$member getName] is not clocked directly by [$inst getName]"
+    }
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  $copy setLocation [expr {round($center_x)}] [expr {round($center_y)}]
+  $copy setPlacementStatus PLACED
+  puts [format "%s: %d of %d registers lie over 100 um from the median (%.1f, %.1f um) and go to %s" \
+    [$inst getName] [llength $far] [llength $members] [expr {$center_x / $dbu}] \
+    [expr {$center_y / $dbu}] [$copy getName]]
+}
+
 # clock gates at their registers
 # The registers of each unit are spread over much of the core, so each gate is moved to the
 # centroid of its own registers. Its subtree then reaches every register by the shortest route.
@@ -406,6 +474,79 @@ foreach leaf $macro_leaves {
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   hang_balanced ${name}_feed [list [$buffer findITerm A]] [ungated_register_near $pin_x $pin_y] \
     [pin_name $macro_pin] $register_mean
+}
+detailed_placement
+
+# copied gates at their unit's tap
+# The tree builder balances a copied gate's short subtree by hanging the gate deep in the trunk:
+# on run B-7's placement the five copies sat 202 to 221 ps down the trunk at SS (tree estimate),
+# against the specification's trunk budget of 150 ps, with leaves of 40 to 59 ps. Each copy is
+# therefore fed from the tap above it that brings its clock pin to its unit's gate, and the delay
+# goes into its leaf instead: clock buffers beside the copy, between its output and its registers,
+# until their mean arrival reaches the registers' mean. The buffers that fed it before are removed.
+proc unload_chain {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![clock_cell $inst]} {
+      break
+    }
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc branch_mean {gate} {
+  set arrivals {}
+  foreach member [sinks_below [[$gate findITerm GCLK] getNet]] {
+    set member_clock [$member findITerm CLK]
+    if {$member_clock ne "NULL"} {
+      lappend arrivals [clock_arrival [pin_name $member_clock]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set register_mean [mean_clock_arrival clk_core slow]
+set index 0
+foreach copy [$block getInsts] {
+  if {![string match ICG* [[$copy getMaster] getName]] || ![regexp {^(.*)_far$} [$copy getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  set copy_clock [$copy findITerm CLK]
+  set old_feed [$copy_clock getNet]
+  set unit_tap [clock_arrival [pin_name [$original findITerm CLK]]]
+  set before [clock_arrival [pin_name $copy_clock]]
+  hang_balanced clkbuf_far_$index [list $copy_clock] $copy_clock [pin_name $copy_clock] $unit_tap
+  unload_chain $old_feed
+  estimate_parasitics -placement
+  puts [format "%s: clock pin %.1f ps down the trunk, now %.1f ps (its unit's gate %.1f ps)" \
+    [$copy getName] $before [clock_arrival [pin_name $copy_clock]] $unit_tap]
+  lassign [$copy getLocation] copy_x copy_y
+  set padding 0
+  while {[set mean [branch_mean $copy]] < $register_mean - 8.0 && $padding < 8} {
+    set gated_output [$copy findITerm GCLK]
+    set output [$gated_output getNet]
+    set name clkbuf_far_${index}_pad_$padding
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_in]
+    $net setSigType CLOCK
+    $gated_output disconnect
+    $gated_output connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $copy_x $copy_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr padding
+  }
+  puts [format "%s: %d leaf buffers, registers' mean %.1f ps against %.1f ps" [$copy getName] \
+    $padding [branch_mean $copy] $register_mean]
+  incr index
 }
 detailed_placement
 

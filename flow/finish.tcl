@@ -2,7 +2,6 @@ source flow/corners.tcl
 
 read_db build/rdc/7_eco.odb
 set ::clock_tree_built 1
-read_constraints
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -77,6 +76,10 @@ write_spef build/rdc/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner build/rdc/final.spef
 }
+# Port budgets are set against the register nearest the mean clock arrival, so the constraints
+# are read once the extracted parasitics stand. Read before extraction in run B-7, they gave this
+# report a hold slack of -11.2 ps at FF where sign-off read +5.1 ps.
+read_constraints
 report_corners final $reports/timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.txt

@@ -73,8 +73,11 @@ read_constraints
 # repair on routed parasitics
 # Run B-4 went to sign-off with 141 pins over the 320 ps slew limit at SS (worst 405.2 ps, 27%
 # over), all after this repair had passed them on the global-route estimate. The repair therefore
-# keeps 25% of slew and 20% of capacitance in hand.
-repair_design -slew_margin 25 -cap_margin 20
+# kept 25% of slew and 20% of capacitance in hand. Run B-7 still went with 4 pins over at SS:
+# two INVx1 outputs at the west edge that drive 90 um to the band buffer's write-data gates.
+# The estimate here read 231 ps on them and sign-off's extraction 341.1 ps, 1.48 times as much,
+# so the slew margin is now 35% (a target of 208 ps, which 320 / 1.48 = 216 ps clears).
+repair_design -slew_margin 35 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_design.rpt
