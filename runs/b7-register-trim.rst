@@ -165,3 +165,35 @@ times it, against 3%.
 
 The final layout of run B-7, cells coloured by unit (``scripts/unit_map.tcl`` and
 ``scripts/unit_picture.py``).
+
+Hand-off views
+==============
+
+``make views VIEWS_SOURCE=DIR VIEWS_OUT=DIR FLOW_THREADS=4`` on run B-7's final database,
+netlist and GDS wrote every view of the integration notes (section Views) in 9 minutes: the LEF
+abstract, Liberty and SPEF at SS, TT and FF (one OpenROAD run a corner), the netlist, the GDS and
+the SDC of each mode. Each corner's report (``rdc_CORNER.txt``), ``func`` mode, without port
+drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - ``clk_core`` latency, least to most (ps)
+   * - SS
+     - 11.53
+     - 26.65
+     - 209.5 to 309.8
+   * - TT
+     - 272.57
+     - 14.86
+     - 162.1 to 250.2
+   * - FF
+     - 372.74
+     - 8.18
+     - 134.5 to 217.2
+
+``make integration-tables VIEWS_RUN_NAME=B-7`` renewed the pin and scan chain tables of the
+integration notes from the same database (132 pins, 8 chains, 11,578 flops).
