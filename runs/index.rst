@@ -125,3 +125,7 @@ Verification runs
      - ``make gatesim-final``, ``make scan-shift`` and ``make xprop`` on run B-3's final netlist
      - 12 of 12 gate-level runs pass, 8 chains (1,629 to 1,630 flops, and 172 on ``clk_fabric``) shift clean, no unknown control output after 3,382 core cycles
      - :doc:`b4-closure-pass`
+   * - F-8
+     - ``signoff run signoff/rdc.toml --only design,bench,mutants``, and a probe of the parser's configuration-word index
+     - mutants 29 of 30 and 19 of 20 caught; survivor 97 changes a value that nothing reads
+     - :doc:`f8-parser-mutant`
