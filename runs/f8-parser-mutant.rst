@@ -1,6 +1,6 @@
-=====================================
+=========================================
 F-8: the parser configuration-word mutant
-=====================================
+=========================================
 
 ``signoff run signoff/rdc.toml --only design,bench,mutants -j 2`` in a checkout of commit
 4fbb4de (10 min 42 s) caught 29 of 30 general and 19 of 20 control mutants, as in run F-6. The
