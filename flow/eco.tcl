@@ -54,13 +54,27 @@ read_constraints
 report_corners route $reports/timing.txt
 report_electrical route $reports/7_eco_electrical.txt
 
-# ECO=off, make's default, writes the routed database on unchanged, with its timing reported.
-if {[info exists ::env(RDC_ECO)] && $::env(RDC_ECO) eq "off"} {
-  puts "eco: skipped, ECO=off"
-  write_db build/rdc/7_eco.odb
-  exit
+# router leftovers
+# Run B-8's detailed route ended with one M2 spacing marker between lane 2's gated clock and the
+# VDD rail. The signal nets of every marker that the router left lose their wires and are routed
+# again below, with or without repair.
+set leftovers [dict create]
+set channel [open $reports/6_route_drc.rpt]
+foreach {match sources} [regexp -all -inline -line {srcs:(.*)$} [read $channel]] {
+  foreach source [split [string trim $sources] " "] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set leftovers $name $net
+      }
+    }
+  }
 }
+close $channel
+puts "eco: [dict size $leftovers] signal nets under the router's markers"
 
+# ECO=off writes the routed database on with only its leftovers routed again.
+set repair [expr {!([info exists ::env(RDC_ECO)] && $::env(RDC_ECO) eq "off")}]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -69,113 +83,123 @@ foreach corner {slow fast} {
     }
   }
 }
-if {$misses == 0} {
-  puts "eco: nothing to repair"
-  write_db build/rdc/7_eco.odb
-  exit
+if {!$repair || $misses == 0} {
+  set repair 0
+  if {[dict size $leftovers] == 0} {
+    puts "eco: nothing to repair or route"
+    write_db build/rdc/7_eco.odb
+    exit
+  }
 }
 
-# clock tree kept out of repair
-# The tree's buffers, inverters and gates stay LVT and in place. Repair would otherwise resize
-# them on data-path slack and reroute the clock nets.
-set clock_cells 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal] || [string match ICG* $master]} {
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        incr clock_cells
+set changed_nets $leftovers
+if {$repair} {
+  # clock tree kept out of repair
+  # The tree's buffers, inverters and gates stay LVT and in place. Repair would otherwise resize
+  # them on data-path slack and reroute the clock nets.
+  set clock_cells 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || [string match ICG* $master]} {
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          incr clock_cells
+        }
       }
     }
   }
-}
-puts "eco: $clock_cells clock-tree cells kept out of repair"
+  puts "eco: $clock_cells clock-tree cells kept out of repair"
 
-# cells and nets before repair
-# A swap between the LVT and SLVT twins of a cell keeps its outline and pins, so the key of a
-# cell leaves out the flavour.
-proc cell_key {inst} {
-  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
-  return [list $footprint [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  # cells and nets before repair
+  # A swap between the LVT and SLVT twins of a cell keeps its outline and pins, so the key of a
+  # cell leaves out the flavour.
+  proc cell_key {inst} {
+    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+    return [list $footprint [$inst getLocation] [$inst getOrient]]
   }
-  return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_key $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
   }
-}
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_key $inst]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
 
-# repair
-remove_fillers
-global_route -start_incremental
-repair_design
-report_corners eco_design $reports/timing.txt
-report_electrical eco_design $reports/7_eco_electrical.txt
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+  # repair
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  report_corners eco_design $reports/timing.txt
+  report_electrical eco_design $reports/7_eco_electrical.txt
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
 
-# legalization of new and resized cells
-# Every other cell is locked, so that the padding does not let detailed placement move cells
-# whose wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [cell_key $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # legalization of new and resized cells
+  # Every other cell is locked, so that the padding does not let detailed placement move cells
+  # whose wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_key $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# wires of changed nets
-# Only nets with a new, resized or moved cell on them, or with other pins than before, lose
-# their wires. Supply nets are special and are never touched.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
-    continue
+  # wires of changed nets
+  # Only nets with a new, resized or moved cell on them, or with other pins than before, lose
+  # their wires. Supply nets are special and are never touched.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $nets_before $name]
+        && [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set changed_nets $name $net
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && [dict exists $nets_before $name]
-      && [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-  }
+if {!$repair} {
+  global_route -start_incremental
 }
+
 set rerouted 0
 set clock_rerouted 0
 dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
     if {[$net getSigType] eq "CLOCK"} {

@@ -1,0 +1,116 @@
+===============================================
+B-8: gate copies for far registers, slew margin
+===============================================
+
+Commit d331521 (``ECO=off``) in the main checkout. Synthesis to placement were not rerun: their
+inputs are unchanged since run B-7, and the content digests of those stages matched, so make kept
+B-7's placed database. ``make cts FLOW_THREADS=8``, then ``make signoff FLOW_THREADS=12 JOBS=12
+SIGNOFF_ARGS=--record IR_RUN=B-8`` from global routing on.
+
+Causes read on run B-7
+======================
+
+Late leaf of ``u_config``
+-------------------------
+
+B-7's own clock check on the extracted final database failed skew at SS with 87.4 ps, from
+``u_config.offsets[0][44]`` at 318.6 ps, and the same gate's tap-to-leaf delay with 175.4 ps
+against the specification's 160 ps. The late end is ``clknet_leaf_44_u_config.gated_clk`` (10
+registers at x 2.5 to 11.0 um). 898 of ``u_config``'s 926 registers lie east of the spine (x 135
+to 170 um), but 28 sit at the west edge, so the gate stood at their centroid (88.2, 33.1 um) and
+the tree reached the west leaves from its east branches, over ``clknet_2_3__leaf_u_config.gated_clk``
+(x 4.6 to 163.7 um) and ``clknet_2_1__leaf_u_config.gated_clk`` (x 6.9 to 161.9 um). On the
+global-route database that leaf read 188.7 ps below the gate's output, in the middle of the
+gate's leaves (183.7 to 196.4 ps); it was late only on the extracted routing.
+
+Fix (``flow/cts.tcl``, "distant registers on a gate of their own" and "copied gates at their
+unit's tap"): a gate's registers that lie over 100 um from the median of its registers get a
+copy of the gate, with the same enable and test-enable nets, at their centroid. On B-7's
+placement five gates qualify: ``u_config`` (28 of 926 registers), ``u_parser`` (27 of 314),
+``u_lift_l3`` (28 of 764), ``u_lift_l1`` (12 of 989) and lane 3 (6 of 1,610). A first tree with
+the copies (tree estimate) hung them 202 to 221 ps down the trunk, over the 150 ps trunk budget,
+with leaves of 40 to 59 ps, so each copy is now fed from the tap that brings its clock pin to its
+unit's gate, and its leaf is padded with clock buffers (2 to 4 ``BUFx12f``) to the registers'
+mean arrival.
+
+Slew
+----
+
+B-7's four slew pins are the outputs of two ``INVx1`` at the west edge (``_081973_``,
+``_081982_``) and the ``OA21x2`` inputs they drive, 90 um away at band-buffer page 0 bank 2's
+write-data gates. Both nets were already direct in B-7's tree database. Rerouted globally on B-7's
+tree with the stage's own settings, the global-route estimate read 229.2 to 231.7 ps on these pins
+at SS, inside the 240 ps that the 25% margin of the global-route repair aims at; sign-off's
+extraction read 328.9 to 341.1 ps, 1.48 times as much. The margin is now 35% (a target of 208 ps).
+In B-8 the repair resized both inverters to ``INVx2``.
+
+Finishing stage report
+----------------------
+
+``flow/finish.tcl`` now reads the constraints after the extracted parasitics, as the global-route
+and ECO stages do, so that its port budgets use the register that sign-off uses.
+
+Tree and global route
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B-7
+     - B-8
+   * - Tree stage, insertion and skew at SS (own check, placement estimate)
+     - 313.8 ps, 73.7 ps
+     - 297.2 ps, 72.4 ps
+   * - Tree stage, ``u_config`` tap-to-leaf at SS
+     - 165.2 ps
+     - 110.9 ps
+   * - Global route overflow
+     - 0
+     - 0
+   * - Global-route repair: slew violations found, buffers inserted
+     - 233, 439 in 217 nets
+     - 419, 720 in 342 nets
+   * - Global route, setup WNS at SS, hold WNS at FF (flow estimate)
+     - +19.9 ps, +11.3 ps
+     - +20.4 ps, +12.0 ps
+   * - Global route, insertion and skew at SS (own check)
+     - 319.4 ps, 72.4 ps
+     - 297.7 ps, 67.9 ps
+   * - Global route, insertion and skew at FF (own check)
+     - 218.0 ps, 62.9 ps
+     - 199.0 ps, 49.8 ps
+   * - Global route, ``u_config`` tap-to-leaf at SS
+     - 165.8 ps
+     - 115.8 ps (the copy: 95.0 ps)
+   * - Clock nets routed over 1.5 times their box
+     - 4
+     - 1
+
+The global-route clock check still fails the trunk budget at SS on five gates, by 0.3 to 18.7 ps
+(worst the copy of ``u_parser``'s gate, 168.7 ps). B-7's global-route check failed the same
+budget on four gates (up to 158.6 ps), and all of them passed on its extracted final database
+(115.6 to 147.1 ps), so the estimate reads the trunk high; the figure that counts is the final
+one below.
+
+Detailed route
+==============
+
+The router (12 threads, 5,495 s, peak about 30 GB) ended pass 10 with one marker:
+
+.. code-block:: text
+
+   passes 0 to 10: 22,687, 3,053, 2,006, 46, 13, 13, 1, 1, 1, 1 violations
+   violation type: Metal Spacing
+       srcs: net:VDD net:lane_gen\[2\].u_lane.gated_clk
+       bbox = (44.9310, 24.5790) - (44.9530, 24.6060) on Layer M2
+
+B-7 had ended with none (22,426, 3,005, 1,947, 43, 1, 1, 0). On the extracted routing the ECO
+stage read no pin over the slew or capacitance limits (B-7: 4 pins over slew), setup +13.5 ps at
+SS and hold -0.7 ps at FF in the flow's own constraints (B-7: +11.5 ps and +1.4 ps, where
+sign-off then read +11.5 ps and +5.1 ps).
+
+Fix (``flow/eco.tcl``, "router leftovers"): the ECO stage reads the router's marker report, and
+the signal nets under its markers lose their wires and are routed again, also with ``ECO=off``.
+The first run of B-8 was stopped in its finishing stage for this, and ``make signoff`` was started
+again from the ECO stage.
