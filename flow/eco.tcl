@@ -56,8 +56,10 @@ report_electrical route $reports/7_eco_electrical.txt
 
 # router leftovers
 # Run B-8's detailed route ended with one M2 spacing marker between lane 2's gated clock and the
-# VDD rail. The signal nets of every marker that the router left lose their wires and are routed
-# again below, with or without repair.
+# VDD rail. With ECO=reroute or ECO=repair, the signal nets of every marker that the router left
+# lose their wires and are routed again below. The router then sweeps the whole block: on B-8 it
+# took 21 minutes a pass, left 167 violations after two passes and was stopped after 82 minutes,
+# so ECO=off copies the routed database unchanged.
 set leftovers [dict create]
 set channel [open $reports/6_route_drc.rpt]
 foreach {match sources} [regexp -all -inline -line {srcs:(.*)$} [read $channel]] {
@@ -73,8 +75,19 @@ foreach {match sources} [regexp -all -inline -line {srcs:(.*)$} [read $channel]]
 close $channel
 puts "eco: [dict size $leftovers] signal nets under the router's markers"
 
-# ECO=off writes the routed database on with only its leftovers routed again.
-set repair [expr {!([info exists ::env(RDC_ECO)] && $::env(RDC_ECO) eq "off")}]
+set mode repair
+if {[info exists ::env(RDC_ECO)]} {
+  set mode $::env(RDC_ECO)
+}
+if {$mode ni {off reroute repair}} {
+  error "unknown ECO mode '$mode'"
+}
+if {$mode eq "off"} {
+  puts "eco: skipped, ECO=off"
+  write_db build/rdc/7_eco.odb
+  exit
+}
+set repair [expr {$mode eq "repair"}]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner {slow fast} {
   foreach side {max min} {

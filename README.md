@@ -68,7 +68,7 @@ The test command, which CI runs on every change:
 
 It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. On 4 threads it took 27 minutes.
 
-The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the routed database goes to the final views without the ECO stage's repair (`ECO=off`), because the ECO's incremental route takes about an hour a pass on this block. `ECO=repair` runs it, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 8 threads the detailed route takes about two hours and the sign-off run about 45 minutes. Each stage reruns when the content of its inputs changes.
+The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the routed database goes to the final views unchanged (`ECO=off`). `ECO=reroute` routes again the nets under any marker that the detailed router left, and `ECO=repair` also repairs slew, capacitance, setup and hold on the extracted routing first. Either incremental route sweeps the whole block, about 21 minutes a pass on 12 threads (run B-8), and neither has yet routed clean on this block. `ECO=repair` runs it, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 8 threads the detailed route takes about two hours and the sign-off run about 45 minutes. Each stage reruns when the content of its inputs changes.
 
 `make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes). `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
 
