@@ -2,7 +2,9 @@
 B-8: gate copies for far registers, slew margin
 ===============================================
 
-Commit d331521 (``ECO=off``) in the main checkout. Synthesis to placement were not rerun: their
+Commit d331521 (``ECO=off``) in the main checkout for the stages up to detailed routing. The
+ECO stage was then run as commit 891615d does it with ``ECO=off``, which copies the routed
+database (see below). Synthesis to placement were not rerun: their
 inputs are unchanged since run B-7, and the content digests of those stages matched, so make kept
 B-7's placed database. ``make cts FLOW_THREADS=8``, then ``make signoff FLOW_THREADS=12 JOBS=12
 SIGNOFF_ARGS=--record IR_RUN=B-8`` from global routing on.
@@ -124,3 +126,129 @@ database was copied by hand as the ECO stage's output and the flow went on from 
 stage, so the sign-off run below judges the router's database with its one marker. The ECO stage
 now does the same with ``ECO=off``, make's default, and routes the leftovers again only with
 ``ECO=reroute`` or ``ECO=repair``.
+
+Final database
+==============
+
+The finishing stage (362 s) read its constraints after extraction and reported setup +13.5 ps at
+SS and hold -0.7 ps at FF, the same as the ECO stage's figures on the routed database (B-7's
+finishing report, with the constraints read before extraction: hold -11.2 ps at FF).
+
+The own clock check on the extracted final database (``make clock-check
+CHECK_DB=build/rdc/final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B-7
+     - B-8
+   * - Insertion at SS, FF
+     - 318.6 ps, 219.5 ps
+     - 279.5 ps, 189.8 ps
+   * - Skew at SS (limit 80 ps)
+     - 87.4 ps, fail
+     - 66.7 ps, pass
+   * - Skew at FF
+     - 74.2 ps
+     - 52.5 ps
+   * - ``u_config`` tap-to-leaf at SS (limit 160 ps)
+     - 175.4 ps, fail
+     - 113.2 ps (its copy: 93.6 ps)
+   * - Trunk at SS, worst (limit 150 ps)
+     - 147.1 ps
+     - 156.1 ps, fail (the copy of ``u_parser``'s gate)
+   * - Leaf at SS, range over the gates
+     - 97.3 to 175.4 ps
+     - 89.7 to 117.9 ps
+
+The one miss is the trunk of the copy of ``u_parser``'s gate. The tree stage fed it from the tap
+that brought its clock pin nearest its unit's gate (150.0 ps on the tree estimate), which read
+164.5 ps there, and 156.1 ps once extracted. Every other gate's trunk is 131.6 to 147.1 ps.
+
+Sign-off
+========
+
+``make signoff`` ran ``signoff run signoff/rdc.toml -j 12 --record`` on the final database, GDS
+and netlist (24 minutes). Every check passed except two rows that had been added to the pending
+list for the router's marker before the run, which sign-off does not see as a violation:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1447 s
+           fail pending/rules/*/M2: nothing fails under the pending row rdc:routing:rules/*/M2: remove the row
+   FAIL  drc          3 of 4 items passed, 1259 s
+           fail pending/rule/M2.*: nothing fails under the pending row rdc:drc:rule/M2.*: remove the row
+   SIGNOFF FAIL rdc (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both rows are removed. ``runs/signoff.csv`` holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B-7
+     - B-8
+   * - Setup slack, worst mode and corner
+     - +11.5 ps
+     - +13.5 ps (``func`` and ``mbist`` at SS)
+   * - Hold slack, worst mode and corner
+     - +5.1 ps
+     - +5.8 ps (``shift`` at FF)
+   * - Slew and capacitance (electrical)
+     - 4 pins over slew at SS, open
+     - pass, 19 of 19
+   * - Clock slew at TT, port-register skew
+     - pass (48.9 ps), 22.7 ps
+     - pass (52.3 ps), 19.9 ps
+   * - Routing markers, sign-off's own check
+     - 0
+     - 0
+   * - Deck markers beyond the stock classes
+     - 0
+     - 0
+   * - IR drop at the power-virus power, VDD and VSS (bar 2.4%)
+     - 1.08%, 0.96%
+     - 1.09%, 1.02%
+   * - Power, power-virus workload at SS
+     - 55.0 mW
+     - 55.2 mW
+   * - Cell area, utilization
+     - 11,325.8 um2, 55.7%
+     - 11,359.3 um2, 55.9%
+   * - Wire length
+     - 605,630 um
+     - 605,887 um
+   * - lvs, equiv, gatesim, crossings, grid, mutants, coverage, goals
+     - pass
+     - pass
+
+Worst path of each mode and corner (sign-off's ``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack, endpoint
+     - Hold slack, endpoint
+   * - ``func``, SS
+     - +13.5 ps, ``lane_gen[2].u_lane.u_dequant.data[12]`` from ``lane_gen[3].u_lane.wr_bank[0]``
+     - +28.2 ps, ``u_tap.dr_shift[31]`` from ``test_tdi``
+   * - ``func``, TT
+     - +251.7 ps, ``lane_gen[0].u_lane.u_dequant.data[30]`` from ``lane_gen[3].u_lane.busy``
+     - +16.2 ps, ``u_lift_l1.g_fifo.fifo_entry[6][1]/SI``
+   * - ``func``, FF
+     - +365.3 ps, ``u_vst.stripe_close_tag`` from ``pix_ready``
+     - +7.4 ps, ``u_lift_l1.g_fifo.fifo_entry[6][1]/SI``
+   * - ``shift``, SS
+     - +554.9 ps, ``u_ingress.u_read.pending_last``
+     - +6.8 ps, ``lane_gen[3].u_lane.ring_magnitude[1][78]/SI`` from ``test_si[4]``
+   * - ``shift``, TT
+     - +691.4 ps, the same
+     - +8.0 ps, the same
+   * - ``shift``, FF
+     - +766.5 ps, the same
+     - +5.8 ps, the same
+   * - ``mbist``, SS, TT, FF
+     - as ``func``
+     - as ``func``

@@ -82,10 +82,18 @@ Implementation runs
      - 0
      - 0 (router), 0 (sign-off routing check)
      - 15,401 (56%)
+   * - B-8
+     - GDS and full sign-off
+     - +13.5 (SS, sign-off)
+     - 0.0
+     - +5.8 (sign-off)
+     - 0
+     - 1 (router), 0 (sign-off routing check)
+     - 15,435 (56%)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`.
 
-``signoff.csv`` holds the main figures of run B-7's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
+``signoff.csv`` holds the main figures of run B-8's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
 
 Verification runs
 =================
