@@ -4,7 +4,7 @@ Integration notes
 
 Leverkusen-RDC is delivered to the camera SoC as one hard block, ``rdc``, a rectangle of 208.98 x 139.32 um in ASAP7. Its signals route on M1 to M7, and M8 and M9 carry only its own power grid, which the SoC feeds from 12 bumps on M9. Its pixel port on the east edge faces the ISP front end. What the ports do is specified in the Interface manual. This manual gives what the SoC needs to place, clock, reset, test and power the block.
 
-The figures here come from run B-7 (commit 0dd5ae1, run record "B-7: register-tree trim and feeds at the tap"), the latest run whose views were written. That run is not signed off, and the misses that its views carry are listed under Known limits.
+The figures here come from run B-7 (commit 891615d, run record "B-8: gate copies for far registers, slew margin"), whose sign-off run passed every check. What is still open is listed under Known limits.
 
 Views
 =====
@@ -44,7 +44,7 @@ Views
 
 The timing views describe the ``func`` mode. They are written without the port drivers of the block's own constraints, because ``write_timing_model`` would add the clock port's driver to every arc, and the SoC's own drivers take their place. The constraints' 5% OCV derate and the 10% derate on the macros stay in every arc. The kit's extraction rules hold one process corner, so the three SPEF files carry the same parasitics.
 
-The OpenROAD runs repeat when the content of their inputs changes (the final database, ``rdc_model.sdc`` and the scripts), with their digests in ``build/views/hash/``. The netlist, GDS and SDC copies follow file dates. On the database of run B-7 the whole target took 9 minutes on 4 threads.
+The OpenROAD runs repeat when the content of their inputs changes (the final database, ``rdc_model.sdc`` and the scripts), with their digests in ``build/views/hash/``. The netlist, GDS and SDC copies follow file dates. On the database of run B-8 the whole target took 10 minutes on 2 threads.
 
 Placement and pins
 ==================
@@ -82,9 +82,9 @@ Clocks
      - 100 MHz
      - asynchronous to the others
 
-Each clock has its own tree inside the block. The table gives, for each corner, the least and the most latency from the clock port to a register clock pin, from the ``make views`` reports on the database of run B-7 (``rdc_ss.txt``, ``rdc_tt.txt`` and ``rdc_ff.txt``). They are reported without the OCV derates and without a port driver, as in the timing views. The least comes from the early analysis and the most from the late one. The mean arrival is the reference of the port budgets in the Interface manual (section Port timing), as measured by ``signoff run signoff/rdc.toml`` in run B-7. It includes the driver that the block's constraints put on each clock port (``BUFx4_ASAP7_75t_R``, and ``BUFx2_ASAP7_75t_R`` on ``test_tck``), so it can lie above the latency without a driver.
+Each clock has its own tree inside the block. The table gives, for each corner, the least and the most latency from the clock port to a register clock pin, from the ``make views`` reports on the database of run B-8 (``rdc_ss.txt``, ``rdc_tt.txt`` and ``rdc_ff.txt``). They are reported without the OCV derates and without a port driver, as in the timing views. The least comes from the early analysis and the most from the late one. The mean arrival is the reference of the port budgets in the Interface manual (section Port timing), as measured by ``signoff run signoff/rdc.toml`` in run B-8. It includes the driver that the block's constraints put on each clock port (``BUFx4_ASAP7_75t_R``, and ``BUFx2_ASAP7_75t_R`` on ``test_tck``), so it can lie above the latency without a driver.
 
-.. list-table:: Clock latency inside the block (ps), run B-7
+.. list-table:: Clock latency inside the block (ps), run B-8
    :header-rows: 1
 
    * - Clock
@@ -94,51 +94,51 @@ Each clock has its own tree inside the block. The table gives, for each corner, 
      - Mean arrival with the port driver
    * - ``clk_core``
      - SS
-     - 209.5
-     - 309.8
-     - 271.5
+     - 191.4
+     - 272.0
+     - 261.6
    * - ``clk_core``
      - TT
-     - 162.1
-     - 250.2
-     - 212.5
+     - 149.4
+     - 218.2
+     - 201.5
    * - ``clk_core``
      - FF
-     - 134.5
-     - 217.2
-     - 180.3
+     - 126.1
+     - 188.4
+     - 168.4
    * - ``clk_fabric``
      - SS
-     - 182.3
-     - 194.7
-     - 213.3
+     - 182.1
+     - 195.3
+     - 212.4
    * - ``clk_fabric``
      - TT
-     - 138.8
-     - 148.3
-     - 158.7
+     - 138.6
+     - 148.7
+     - 158.1
    * - ``clk_fabric``
      - FF
-     - 114.2
-     - 122.5
-     - 129.2
+     - 113.9
+     - 122.8
+     - 128.5
    * - ``clk_test``
      - SS
-     - 104.5
+     - 104.7
      - 137.2
-     - 148.1
+     - 147.7
    * - ``clk_test``
      - TT
-     - 80.8
+     - 81.0
      - 105.5
-     - 108.8
+     - 108.4
    * - ``clk_test``
      - FF
-     - 67.7
+     - 67.9
      - 87.9
-     - 87.1
+     - 86.8
 
-The specification caps the insertion delay of ``clk_core`` at 350 ps and its skew at 80 ps at every corner, so that the ISP front end can balance against it. The least and the most latency in the table span the clock pins of the macros as well as the registers, with both edges' early and late analysis, so their difference is wider than the skew of the specification, which the project's clock check measures as the spread of the mean arrivals (run B-7: 87.4 ps at SS, over the limit, and 74.2 ps at FF). The timing views include each tree's latency in their arcs, and give it as the clock pin's clock-tree-path values, against which a clock tree tool of the SoC can balance.
+The specification caps the insertion delay of ``clk_core`` at 350 ps and its skew at 80 ps at every corner, so that the ISP front end can balance against it. The least and the most latency in the table span the clock pins of the macros as well as the registers, with both edges' early and late analysis, so their difference is wider than the skew of the specification, which the project's clock check measures as the spread of the mean arrivals (run B-8: 66.7 ps at SS and 52.5 ps at FF). The timing views include each tree's latency in their arcs, and give it as the clock pin's clock-tree-path values, against which a clock tree tool of the SoC can balance.
 
 Resets
 ======
@@ -203,11 +203,11 @@ Scan test
 
 To enter scan shift, the SoC's clock controller stops ``clk_core`` and ``clk_fabric``, the SoC sets ``test_mode`` and ``test_scan_en`` to 1 with both functional resets high, and the controller then drives both clock ports from the 100 MHz test clock. ``test_scan_en`` is also the test enable of every clock gate. ``test_so`` is gated by ``test_mode`` and stays low in the other modes. Capture cycles between shifts are not a signed-off mode of their own. To leave, the clocks are stopped again, ``test_scan_en`` and ``test_mode`` return to 0, and the power-up reset sequence follows, because every flop then holds scan data.
 
-Every flop of the core and fabric domains is on one of eight chains, which never mix the two clocks. Each scan flop passes its inverted output to the next, so a chain of odd length delivers its scan-in data inverted. ``make scan-shift`` shifted a pattern through every chain of the final netlist of run B-7 with no mismatch.
+Every flop of the core and fabric domains is on one of eight chains, which never mix the two clocks. Each scan flop passes its inverted output to the next, so a chain of odd length delivers its scan-in data inverted. ``make scan-shift`` shifted a pattern through every chain of the final netlist of run B-8 with no mismatch.
 
 .. include:: integration_chains.rst
 
-In run B-7 the longest chain takes 1,630 shift cycles, 16.3 us at 100 MHz.
+In run B-8 the longest chain takes 1,630 shift cycles, 16.3 us at 100 MHz.
 
 Memory BIST
 -----------
@@ -277,9 +277,9 @@ VDD and VSS enter only from bumps on M9, on a 50 um lattice with the two rails a
 Power at the power-virus workload
 ---------------------------------
 
-The power-virus workload is the bench run ``test=workload`` with the power-virus setting, in which every lane decodes eight-plane code-blocks, every macro is accessed in every cycle and every clock gate is held open. ``signoff run signoff/rdc.toml`` gave the following on the final database of run B-7, in the ``func`` mode at SS (0.63 V), over 38,836 ns of the workload.
+The power-virus workload is the bench run ``test=workload`` with the power-virus setting, in which every lane decodes eight-plane code-blocks, every macro is accessed in every cycle and every clock gate is held open. ``signoff run signoff/rdc.toml`` gave the following on the final database of run B-8, in the ``func`` mode at SS (0.63 V), over 38,836 ns of the workload.
 
-.. list-table:: Power, run B-7, power-virus workload, SS
+.. list-table:: Power, run B-8, power-virus workload, SS
    :header-rows: 1
 
    * - Part
@@ -287,22 +287,22 @@ The power-virus workload is the bench run ``test=workload`` with the power-virus
    * - Macros, the specification's figures (2.0 mW a bank, 2.5 mW a line macro, 1.5 mW for the FIFO)
      - 25.2
    * - Clock network
-     - 9.6
+     - 9.8
    * - Sequential cells
      - 13.2
    * - Combinational cells
      - 7.0
    * - Total
-     - 55.0
+     - 55.2
 
-Of the 29.8 mW of the cells, 1.1 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out. At 0.63 V the total is a mean current of 87.3 mA a rail.
+Of the 30.1 mW of the cells, 1.1 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out. At 0.63 V the total is a mean current of 87.7 mA a rail.
 
 Static IR drop
 --------------
 
 The block's share of the static drop is the specification's limit: 3% per rail at 1.25 times the power-virus power, which is 2.4% at the power-virus power, at SS. It is measured from ideal supplies at the block's bump landings, so the drop in the bumps, the package and the board is outside this share and adds to it. Static drop is proportional to the current, so the figures at 1.25 times the power are scaled from the sign-off analysis. The last column is how far the supply at the bumps may sag before the cells see 3%.
 
-.. list-table:: Static IR drop, run B-7, at 0.63 V
+.. list-table:: Static IR drop, run B-8, at 0.63 V
    :header-rows: 1
 
    * - Rail
@@ -311,34 +311,22 @@ The block's share of the static drop is the specification's limit: 3% per rail a
      - Limit at 1.25 times
      - Left for the supply at the bumps
    * - VDD
-     - 6.81 mV, 1.08%
-     - 8.51 mV, 1.35%
+     - 6.86 mV, 1.09%
+     - 8.58 mV, 1.36%
      - 18.9 mV, 3%
-     - 10.39 mV, 1.65%
+     - 10.32 mV, 1.64%
    * - VSS
-     - 6.05 mV, 0.96%
-     - 7.56 mV, 1.20%
+     - 6.45 mV, 1.02%
+     - 8.06 mV, 1.28%
      - 18.9 mV, 3%
-     - 11.34 mV, 1.80%
+     - 10.84 mV, 1.72%
 
-The worst drop of VDD lies at the west edge at the FIFO macro, and that of VSS at the clock buffer of band-buffer page 0's bank 2, on the spine. The maps and a note on each hot spot are in the run record "Static IR drop, run B-7".
+The worst drop of VDD lies at the west edge at the FIFO macro, and that of VSS at the clock buffer of band-buffer page 0's bank 2, on the spine. The maps and a note on each hot spot are in the run record "Static IR drop, run B-8".
 
 Known limits
 ============
 
-Run B-7 is not signed off (``signoff/pending`` lists every open item). Its timing views and netlist carry these misses:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Run B-7
-   * - Slew
-     - 4 pins over 320 ps at SS, worst 341.1 ps at ``_081983_/A2``: two INVx1 outputs at the west edge that drive 90 um to band-buffer write-data gates
-   * - ``clk_core`` skew
-     - 87.4 ps at SS against 80 ps (74.2 ps at FF), from one late leaf of ``u_config``'s gated subtree at the west edge
-
-Setup and hold pass in every mode and corner in run B-7 (+11.5 ps and +5.1 ps), and the layout has no routing or DRC marker. The slew figure is from ``signoff run signoff/rdc.toml``, and the skew from the project's clock check on the extracted final database (``make clock-check``).
+Run B-8's sign-off run passed every check, but no run has yet gone from a clean checkout to SIGNOFF PASS, so the block is not released. ``signoff/pending`` lists what is open. Its views carry no timing, slew or layout miss. The project's own clock check finds one stage budget over its limit: the copy of ``u_parser``'s clock gate, which clocks the unit's 27 registers at the far end, sits 156.1 ps down the trunk at SS against 150 ps. Insertion and skew pass at both corners.
 
 The other limits stand whatever the run:
 

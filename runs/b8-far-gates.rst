@@ -181,7 +181,18 @@ list for the router's marker before the run, which sign-off does not see as a vi
            fail pending/rule/M2.*: nothing fails under the pending row rdc:drc:rule/M2.*: remove the row
    SIGNOFF FAIL rdc (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Both rows are removed. ``runs/signoff.csv`` holds this run's figures.
+Both rows are removed. ``runs/signoff.csv`` holds this run's figures. A second run of
+``signoff run signoff/rdc.toml -j 10`` on the same database, GDS and netlist, with the rows
+removed (own ``--out``, 28 minutes, beside the own checks below), read:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 1689 s
+   SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared its figures with ``runs/signoff.csv`` from the first run and passed
+17 of 17. This is the first SIGNOFF PASS of the block. It is not yet the release run: B-8 reused run
+B-7's placed database, and the stages up to detailed routing ran at commit d331521.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +263,55 @@ Worst path of each mode and corner (sign-off's ``sta.tsv``):
    * - ``mbist``, SS, TT, FF
      - as ``func``
      - as ``func``
+
+.. image:: b8-units.png
+
+The final layout of run B-8, cells coloured by unit (``scripts/unit_map.tcl`` and
+``scripts/unit_picture.py``).
+
+Hand-off views
+==============
+
+``make views VIEWS_SOURCE=DIR FLOW_THREADS=2``, with DIR holding links to run B-8's final
+database, netlist and GDS, wrote every view in 10 minutes. Each corner's report, ``func`` mode,
+without port drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - ``clk_core`` latency, least to most (ps)
+   * - SS
+     - 13.56
+     - 27.87
+     - 191.4 to 272.0
+   * - TT
+     - 255.00
+     - 15.74
+     - 149.4 to 218.2
+   * - FF
+     - 377.92
+     - 7.45
+     - 126.1 to 188.4
+
+``make integration-tables VIEWS_RUN_NAME=B-8`` renewed the pin and scan chain tables of the
+integration notes from the same database.
+
+Own checks on the final netlist
+===============================
+
+After sign-off, ``make signoff`` ran the project's own checks on the final database and netlist:
+``make scan-shift`` passed (8 chains, 11,578 flops, 3,361 bits compared on each chain, no
+mismatch), ``make xprop`` passed (no unknown control output after 3,382 core cycles), ``make
+gatesim-final`` passed its 12 runs (``tap``, ``mbist`` and ``mbist`` with a macro fault), ``make
+activity`` passed (every macro accessed and every clock gate open in 36,045 of 36,045 cycles,
+lanes busy 34,335 to 34,413 cycles) and ``make ir-notes`` wrote :doc:`b8-ir-notes` with the maps
+``b8-ir-VDD.png`` and ``b8-ir-VSS.png`` (VDD 1.09% and VSS 1.02% at the power-virus power, 1.36%
+and 1.28% at 1.25 times it, against 3%). ``make signoff`` ended with exit status 1, from the
+sign-off verdict above and the clock check's trunk miss.
+
+.. image:: b8-ir-VDD.png
+
+.. image:: b8-ir-VSS.png

@@ -2,44 +2,45 @@
 
 Leverkusen-RDC is the compressed raw-image decoder at the input of a camera SoC's ISP. The ISP writes sensor frames to DRAM in a visually lossless compressed form, and this block reads them back over a 64-bit AXI4-Stream port and restores linear Bayer raw at two 16-bit pixels per core cycle. It decodes code-block bit planes in four parallel lanes, rebuilds each 256 x 8 tile stripe with three levels of the reversible 5/3 inverse lifting, and applies a per-channel inverse variance-stabilizing curve and black level. The block is `rdc`, one flat partition in ASAP7 at 1.0 GHz with about 50,000 cells and 12 SRAM macros.
 
-![Final layout, cells coloured by unit](runs/b7-units.png)
+![Final layout, cells coloured by unit](runs/b8-units.png)
 
-The final layout of run B-7, cells coloured by unit: four lanes west of and below the band-buffer spine, the parser and configuration sets between them, the lifting engines east of the spine and the VST at the south-east corner. The macros are outlined and named.
+The final layout of run B-8, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets south of the spine, the lifting engines east of it and the VST at the south-east corner. The macros are outlined and named.
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section). The block is not signed off. Run B-7 (commit 0dd5ae1, record in `runs/b7-register-trim.rst`) took the frozen netlist to a routed GDS with no router violation, and its full sign-off run found no setup or hold miss in any mode or corner, no clock slew miss, no routing or DRC marker, and IR drop well inside its bar. Its verdict was SIGNOFF FAIL only because run B-5's pending list still held rows with nothing under them; they are removed. What stays open is in `signoff/pending`: 4 pins over the slew limit at SS (worst 341.1 ps against 320 ps), which no stage repairs after detailed routing while the ECO stage is off by default, and the own clock check's skew, 87.4 ps at SS against 80 ps on one late leaf of `u_config`'s subtree (insertion 318.6 ps passes, and skew passes at FF). The clock fixes behind B-7 are in `runs/b6-spine-crossing.rst`: M6 left whole over the macro spine in global routing, which ended the clock nets' detours round the spine, and a trimmed register tree with its balancing buffers placed at their taps.
+The RTL is frozen (see the specification's RTL freeze section). Run B-8 (commit 891615d, record in `runs/b8-far-gates.rst`) took the frozen netlist to a routed GDS, and `signoff run signoff/rdc.toml` on it passed every check: setup and hold in every mode and corner, slew and capacitance, clock slew, routing and DRC, LVS, equivalence, gate-level simulation, IR drop and power. Its verdict line read SIGNOFF FAIL only on two rows that had been put on the pending list for a marker that the detailed router left and sign-off does not count; a second sign-off run on the same database with them removed read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The project's own clock check passes insertion and skew at both corners (279.5 ps and 66.7 ps at SS). What stays open is in `signoff/pending`: the trunk of the copy of `u_parser`'s clock gate, 156.1 ps at SS against the specification's 150 ps, and the ECO stage's incremental route, which has not yet routed clean on this block. Run B-8 reused run B-7's placed database (same inputs, same content digests), so no run has yet gone from a clean checkout to SIGNOFF PASS, and release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Stripe period, first pixel to first pixel | at most 1,150 cycles | 1,137 cycles (4 lanes) | bench run `test=workload`, F-5 |
-| Bench runs on the RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 | B-7 sign-off, 0dd5ae1 |
-| RTL line and branch coverage | 90% | pass (3 of 3 items) | B-7 sign-off, 0dd5ae1 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | F-6 |
-| Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, lanes busy 95% | F-6; the same on run B-7's final netlist |
-| Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-7 sign-off (goals pass) |
-| Utilization | 53% at the first placement | 54% placed, 56% routed | B-7 |
+| Stripe period, first pixel to first pixel | at most 1,150 cycles | 1,137 cycles (4 lanes) | bench run `test=workload`, F-5; the same in B-8 sign-off |
+| Bench runs on the RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 | B-8 sign-off, 891615d |
+| RTL line and branch coverage | 90% | pass (3 of 3 items) | B-8 sign-off, 891615d |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 97 changes a value that nothing reads | B-8 sign-off, 891615d; F-8 |
+| Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, lanes busy 95% | F-6; the same on run B-8's final netlist |
+| Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-8 sign-off (goals pass) |
+| Utilization | 53% at the first placement | 54% placed, 56% routed | B-8 |
 | SLVT share | at most 35% | 0.4% at placement | B-4 |
-| Setup slack, every mode and corner | not negative | +11.5 ps | B-7 sign-off, 0dd5ae1 |
-| Hold slack, every mode and corner | not negative | +5.1 ps | B-7 sign-off, 0dd5ae1 |
-| Slew and capacitance | Liberty and SDC limits | 4 pins over the 320 ps slew limit at SS (worst 341.1 ps), open; capacitance pass | B-7 sign-off, 0dd5ae1 |
-| Clock slew | 60 ps at TT | pass | B-7 sign-off, 0dd5ae1 |
-| Port-register clock skew | at most 50 ps | pass | B-7 sign-off, 0dd5ae1 |
-| Core insertion delay, every corner | at most 350 ps | 318.6 ps SS, 219.5 ps FF (extracted) | B-7, `make clock-check` on the final database, 0dd5ae1 |
-| Core skew, every corner | at most 80 ps | 87.4 ps SS, open; 74.2 ps FF (extracted); earlier attempts B-3 87.3 ps, B-4 105.5 ps, B-5 225.3 ps | same |
-| Static IR drop at 1.25 times power-virus power | at most 3% per rail | VDD 1.35%, VSS 1.20% (at the power itself 1.08% and 0.96%, sign-off bar 2.4%) | B-7 sign-off and `make ir-notes`, 0dd5ae1 |
-| Power, power-virus workload | reported | 55.0 mW at SS | B-7 sign-off, 0dd5ae1 |
-| Routing | no violation | 0 (router and sign-off router check) | B-7 sign-off, 0dd5ae1 |
-| DRC | no class beyond a stock block's | none | B-7 sign-off, 0dd5ae1 |
-| LVS | every pin on its net | pass | B-7 sign-off, 0dd5ae1 |
-| Grid | every supply pin on its net | pass | B-7 sign-off, 0dd5ae1 |
-| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-7, `make scan-shift`, 0dd5ae1 |
-| No unknown control output after reset, final netlist | none | none after 3,382 core cycles | B-7, `make xprop`, 0dd5ae1 |
-| `tap` and `mbist` on the final netlist | pass | 12 of 12 | B-7, `make gatesim-final`, 0dd5ae1 |
+| Setup slack, every mode and corner | not negative | +13.5 ps | B-8 sign-off, 891615d |
+| Hold slack, every mode and corner | not negative | +5.8 ps | B-8 sign-off, 891615d |
+| Slew and capacitance | Liberty and SDC limits | pass | B-8 sign-off, 891615d |
+| Clock slew | 60 ps at TT | 52.3 ps | B-8 sign-off, 891615d |
+| Port-register clock skew | at most 50 ps | 19.9 ps | B-8 sign-off, 891615d |
+| Core insertion delay, every corner | at most 350 ps | 279.5 ps SS, 189.8 ps FF (extracted) | B-8, `make clock-check` on the final database, 891615d |
+| Core skew, every corner | at most 80 ps | 66.7 ps SS, 52.5 ps FF (extracted); earlier attempts B-3 87.3 ps, B-4 105.5 ps, B-5 225.3 ps, B-7 87.4 ps | same |
+| Clock stage budgets: trunk, gate, leaf | 150, 40 and 160 ps | trunk 156.1 ps at SS on the copy of `u_parser`'s gate, open; every other trunk 131.6 to 147.1 ps, leaves 89.7 to 117.9 ps | same |
+| Static IR drop at 1.25 times power-virus power | at most 3% per rail | VDD 1.36%, VSS 1.28% (at the power itself 1.09% and 1.02%, sign-off bar 2.4%) | B-8 sign-off and `make ir-notes`, 891615d |
+| Power, power-virus workload | reported | 55.2 mW at SS | B-8 sign-off, 891615d |
+| Routing | no violation | 0 in sign-off's router check; the detailed router's own report kept 1 M2 spacing marker to the VDD rail | B-8 sign-off, 891615d |
+| DRC | no class beyond a stock block's | none | B-8 sign-off, 891615d |
+| LVS | every pin on its net | pass | B-8 sign-off, 891615d |
+| Grid | every supply pin on its net | pass | B-8 sign-off, 891615d |
+| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-8, `make scan-shift`, 891615d |
+| No unknown control output after reset, final netlist | none | none after 3,382 core cycles | B-8, `make xprop`, 891615d |
+| `tap` and `mbist` on the final netlist | pass | 12 of 12 | B-8, `make gatesim-final`, 891615d |
 
-The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-7's sign-off figures as written by `signoff run --record`, and `signoff/pending` quotes the same run.
+The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-8's sign-off figures as written by `signoff run --record`, and `signoff/pending` quotes the same run.
 
 ## Layout of the repository
 
