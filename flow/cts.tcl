@@ -269,8 +269,9 @@ proc taps_above {iterm} {
 
 # Hangs pins on a new buffer, fed from the tap above the reference pin that brings the measured
 # pin nearest the target arrival. The buffer's own delay and wire are measured, not guessed, so
-# the tap is chosen again until it stays the same.
-proc hang_balanced {name pins reference measure target} {
+# the tap is chosen again until it stays the same. With a ceiling, only taps that bring the
+# measured pin to the ceiling or below are taken, while there is one.
+proc hang_balanced {name pins reference measure target {ceiling 1e9}} {
   set taps [taps_above $reference]
   set count [llength $pins]
   set offset 25.0
@@ -278,8 +279,18 @@ proc hang_balanced {name pins reference measure target} {
   for {set round 0} {$round < 4} {incr round} {
     set best -1
     set best_error 1e9
+    set below 0
+    foreach tap $taps {
+      if {[lindex $tap 1] + $offset <= $ceiling} {
+        set below 1
+      }
+    }
     for {set index 0} {$index < [llength $taps]} {incr index} {
-      set error [expr {abs([lindex $taps $index 1] + $offset - $target)}]
+      set predicted [expr {[lindex $taps $index 1] + $offset}]
+      if {$below && $predicted > $ceiling} {
+        continue
+      }
+      set error [expr {abs($predicted - $target)}]
       if {$error < $best_error} {
         set best $index
         set best_error $error
@@ -484,6 +495,12 @@ detailed_placement
 # therefore fed from the tap above it that brings its clock pin to its unit's gate, and the delay
 # goes into its leaf instead: clock buffers beside the copy, between its output and its registers,
 # until their mean arrival reaches the registers' mean. The buffers that fed it before are removed.
+# Taps are steps of 20 to 40 ps: in run B-8 the tap nearest u_parser's gate (150.0 ps) brought its
+# copy to 164.5 ps on the tree estimate and 156.1 ps extracted on the final database, over the
+# trunk budget. The copy's clock pin is therefore held to the budget on the tree estimate, which
+# read 7 to 15 ps above extraction on all five copies in run B-8 (149.9 against 142.8 ps on
+# u_config's copy), and the leaf takes the rest.
+set trunk_ceiling 150.0
 proc unload_chain {net} {
   set block [ord::get_db_block]
   while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
@@ -521,7 +538,8 @@ foreach copy [$block getInsts] {
   set old_feed [$copy_clock getNet]
   set unit_tap [clock_arrival [pin_name [$original findITerm CLK]]]
   set before [clock_arrival [pin_name $copy_clock]]
-  hang_balanced clkbuf_far_$index [list $copy_clock] $copy_clock [pin_name $copy_clock] $unit_tap
+  hang_balanced clkbuf_far_$index [list $copy_clock] $copy_clock [pin_name $copy_clock] \
+    $unit_tap $trunk_ceiling
   unload_chain $old_feed
   estimate_parasitics -placement
   puts [format "%s: clock pin %.1f ps down the trunk, now %.1f ps (its unit's gate %.1f ps)" \
