@@ -90,10 +90,18 @@ Implementation runs
      - 0
      - 1 (router), 0 (sign-off routing check)
      - 15,435 (56%)
+   * - B-9
+     - GDS and full sign-off from a clean checkout, release run
+     - +29.6 (SS, sign-off)
+     - 0.0
+     - +6.6 (sign-off)
+     - 0
+     - 1 (router), 0 (sign-off routing check)
+     - 15,435 (56%)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`.
 
-``signoff.csv`` holds the main figures of run B-8's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
+``signoff.csv`` holds the main figures of run B-9's sign-off run, written by ``signoff run signoff/rdc.toml --record``.
 
 Verification runs
 =================

@@ -2,45 +2,60 @@
 
 Leverkusen-RDC is the compressed raw-image decoder at the input of a camera SoC's ISP. The ISP writes sensor frames to DRAM in a visually lossless compressed form, and this block reads them back over a 64-bit AXI4-Stream port and restores linear Bayer raw at two 16-bit pixels per core cycle. It decodes code-block bit planes in four parallel lanes, rebuilds each 256 x 8 tile stripe with three levels of the reversible 5/3 inverse lifting, and applies a per-channel inverse variance-stabilizing curve and black level. The block is `rdc`, one flat partition in ASAP7 at 1.0 GHz with about 50,000 cells and 12 SRAM macros.
 
-![Final layout, cells coloured by unit](runs/b8-units.png)
+![Final layout, cells coloured by unit](runs/b9-units.png)
 
-The final layout of run B-8, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets south of the spine, the lifting engines east of it and the VST at the south-east corner. The macros are outlined and named.
+The final layout of run B-9, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets south of the spine, the lifting engines east of it and the VST at the south-east corner. The macros are outlined and named.
 
 ## Status
 
-The RTL is frozen (see the specification's RTL freeze section). Run B-8 (commit 891615d, record in `runs/b8-far-gates.rst`) took the frozen netlist to a routed GDS, and `signoff run signoff/rdc.toml` on it passed every check: setup and hold in every mode and corner, slew and capacitance, clock slew, routing and DRC, LVS, equivalence, gate-level simulation, IR drop and power. Its verdict line read SIGNOFF FAIL only on two rows that had been put on the pending list for a marker that the detailed router left and sign-off does not count; a second sign-off run on the same database with them removed read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The project's own clock check passes insertion and skew at both corners (279.5 ps and 66.7 ps at SS). What stays open is in `signoff/pending`: the trunk of the copy of `u_parser`'s clock gate, 156.1 ps at SS against the specification's 150 ps, and the ECO stage's incremental route, which has not yet routed clean on this block. Run B-8 reused run B-7's placed database (same inputs, same content digests), so no run has yet gone from a clean checkout to SIGNOFF PASS, and release 1.0 has not been made.
+The RTL is frozen (see the specification's RTL freeze section). Run B-9 (record in `runs/b9-release.rst`) ran `make signoff` on a clean checkout of commit 7ac6403 with an empty build folder, from synthesis to GDS, and ended with `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and exit status 0: setup and hold in every mode and corner, slew and capacitance, clock slew, routing and DRC, LVS, equivalence, gate-level simulation, IR drop and power all pass, and so do the project's own checks on the final database and netlist (clock check, scan shift, four-state check, gate-level `tap` and `mbist`, power-virus activity count, IR maps).  After it, `signoff run signoff/rdc.toml --release` on the same build read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 24 minutes). The block is signed off as release 1.0.
+
+What stays open is in `signoff/pending`, as a row of the project's own: the ECO stage's incremental route has not yet routed clean on this block, so `make signoff` runs with `ECO=off`, and the routed database goes to the final views unchanged. The detailed router's own report keeps one M2 spacing marker between lane 2's gated clock and the VDD rail, which sign-off's router and deck checks do not count.
 
 ## Targets and results
 
+Every figure below comes from run B-9, commit 7ac6403, unless the row names another run.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Stripe period, first pixel to first pixel | at most 1,150 cycles | 1,137 cycles (4 lanes) | bench run `test=workload`, F-5; the same in B-8 sign-off |
-| Bench runs on the RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 | B-8 sign-off, 891615d |
-| RTL line and branch coverage | 90% | pass (3 of 3 items) | B-8 sign-off, 891615d |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 97 changes a value that nothing reads | B-8 sign-off, 891615d; F-8 |
-| Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, lanes busy 95% | F-6; the same on run B-8's final netlist |
-| Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-8 sign-off (goals pass) |
-| Utilization | 53% at the first placement | 54% placed, 56% routed | B-8 |
+| Stripe period, first pixel to first pixel | at most 1,150 cycles | 1,137 cycles (4 lanes) | bench run `test=workload`, F-5; the same in B-9 sign-off |
+| Bench runs on the RTL and on both netlists | all pass | 17 of 17 bench items on the RTL, gatesim 24 of 24 | B-9 sign-off, 7ac6403 |
+| RTL line and branch coverage | 90% | 99.2% lines, 96.4% branches (3 of 3 items) | B-9 sign-off, 7ac6403 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivor 97 changes a value that nothing reads | B-9 sign-off, 7ac6403; F-8 |
+| Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, 1,088 eight-plane code-blocks | F-6; the same on run B-9's final netlist (`make activity`) |
+| Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-9 sign-off (goals pass), 7ac6403 |
+| Utilization | 53% at the first placement | 54% placed, 56% routed | B-9, 7ac6403 |
 | SLVT share | at most 35% | 0.4% at placement | B-4 |
-| Setup slack, every mode and corner | not negative | +13.5 ps | B-8 sign-off, 891615d |
-| Hold slack, every mode and corner | not negative | +5.8 ps | B-8 sign-off, 891615d |
-| Slew and capacitance | Liberty and SDC limits | pass | B-8 sign-off, 891615d |
-| Clock slew | 60 ps at TT | 52.3 ps | B-8 sign-off, 891615d |
-| Port-register clock skew | at most 50 ps | 19.9 ps | B-8 sign-off, 891615d |
-| Core insertion delay, every corner | at most 350 ps | 279.5 ps SS, 189.8 ps FF (extracted) | B-8, `make clock-check` on the final database, 891615d |
-| Core skew, every corner | at most 80 ps | 66.7 ps SS, 52.5 ps FF (extracted); earlier attempts B-3 87.3 ps, B-4 105.5 ps, B-5 225.3 ps, B-7 87.4 ps | same |
-| Clock stage budgets: trunk, gate, leaf | 150, 40 and 160 ps | trunk 156.1 ps at SS on the copy of `u_parser`'s gate, open; every other trunk 131.6 to 147.1 ps, leaves 89.7 to 117.9 ps | same |
-| Static IR drop at 1.25 times power-virus power | at most 3% per rail | VDD 1.36%, VSS 1.28% (at the power itself 1.09% and 1.02%, sign-off bar 2.4%) | B-8 sign-off and `make ir-notes`, 891615d |
-| Power, power-virus workload | reported | 55.2 mW at SS | B-8 sign-off, 891615d |
-| Routing | no violation | 0 in sign-off's router check; the detailed router's own report kept 1 M2 spacing marker to the VDD rail | B-8 sign-off, 891615d |
-| DRC | no class beyond a stock block's | none | B-8 sign-off, 891615d |
-| LVS | every pin on its net | pass | B-8 sign-off, 891615d |
-| Grid | every supply pin on its net | pass | B-8 sign-off, 891615d |
-| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-8, `make scan-shift`, 891615d |
-| No unknown control output after reset, final netlist | none | none after 3,382 core cycles | B-8, `make xprop`, 891615d |
-| `tap` and `mbist` on the final netlist | pass | 12 of 12 | B-8, `make gatesim-final`, 891615d |
+| Setup slack, every mode and corner | not negative | +29.6 ps (`func` and `mbist` at SS) | B-9 sign-off, 7ac6403 |
+| Hold slack, every mode and corner | not negative | +6.6 ps (FF) | B-9 sign-off, 7ac6403 |
+| Slew and capacitance | Liberty and SDC limits | pass, 19 of 19 | B-9 sign-off, 7ac6403 |
+| Clock slew | 60 ps at TT | 51.1 ps | B-9 sign-off, 7ac6403 |
+| Port-register clock skew | at most 50 ps | 20.3 ps | B-9 sign-off, 7ac6403 |
+| Core insertion delay, every corner | at most 350 ps | 280.5 ps SS, 190.0 ps FF (extracted) | B-9, own clock check in `make signoff`, 7ac6403 |
+| Core skew, every corner | at most 80 ps | 67.3 ps SS, 52.0 ps FF (extracted); earlier attempts B-3 87.3 ps, B-4 105.5 ps, B-5 225.3 ps, B-7 87.4 ps | same |
+| Clock stage budgets: trunk, gate, leaf | 150, 40 and 160 ps | trunk 119.3 to 148.0 ps, gate 20.3 to 31.3 ps, leaf 91.2 to 121.2 ps at SS (B-8: trunk 156.1 ps on the copy of `u_parser`'s gate) | same |
+| Static IR drop at 1.25 times power-virus power | at most 3% per rail | VDD 1.36%, VSS 1.27% (at the power itself 1.09% and 1.02%, sign-off bar 2.4%) | B-9 sign-off and `make ir-notes`, 7ac6403 |
+| Power, power-virus workload | reported | 55.3 mW at SS | B-9 sign-off, 7ac6403 |
+| Routing | no violation | 0 in sign-off's router check; the detailed router's own report kept 1 M2 spacing marker to the VDD rail | B-9 sign-off, 7ac6403 |
+| DRC | no class beyond a stock block's | none | B-9 sign-off, 7ac6403 |
+| LVS | every pin on its net | pass | B-9 sign-off, 7ac6403 |
+| Grid | every supply pin on its net | pass | B-9 sign-off, 7ac6403 |
+| Scan shift through every chain, final netlist | all chains | 8 chains, 11,578 flops, no mismatch | B-9, `make scan-shift` in `make signoff`, 7ac6403 |
+| No unknown control output after reset, final netlist | none | none after 3,382 core cycles | B-9, `make xprop` in `make signoff`, 7ac6403 |
+| `tap` and `mbist` on the final netlist | pass | 12 of 12 | B-9, `make gatesim-final` in `make signoff`, 7ac6403 |
+| ECO stage routes clean | no leftover marker | open: incremental route sweeps the block and did not converge (B-8) | B-8; `make signoff` runs with `ECO=off` |
 
-The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-8's sign-off figures as written by `signoff run --record`, and `signoff/pending` quotes the same run.
+The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-9's sign-off figures as written by `signoff run --record`, and `signoff/pending` quotes runs B-8 and B-9.
+
+## Release 1.0
+
+Release 1.0 is commit 7ac6403 (tag `release-1.0`). Later commits change only records and documents. It was built by run B-9 from a clean checkout:
+
+    make signoff FLOW_THREADS=12 JOBS=12 SIGNOFF_ARGS=--record IR_RUN=B-9
+    signoff run signoff/rdc.toml --release -j 12 --out build/signoff/release
+    make views
+
+`make signoff` rebuilds everything from synthesis to GDS and signs it off, and `make views` writes the hand-off views from its final database (see the integration notes). With 12 threads `make signoff` took 3 hours 30 minutes. The release run's verdict line was `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 ## Layout of the repository
 
@@ -69,7 +84,7 @@ The test command, which CI runs on every change:
 
 It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. On 4 threads it took 27 minutes.
 
-The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the routed database goes to the final views unchanged (`ECO=off`). `ECO=reroute` routes again the nets under any marker that the detailed router left, and `ECO=repair` also repairs slew, capacitance, setup and hold on the extracted routing first. Either incremental route sweeps the whole block, about 21 minutes a pass on 12 threads (run B-8), and neither has yet routed clean on this block. `ECO=repair` runs it, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 8 threads the detailed route takes about two hours and the sign-off run about 45 minutes. Each stage reruns when the content of its inputs changes.
+The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the routed database goes to the final views unchanged (`ECO=off`). `ECO=reroute` routes again the nets under any marker that the detailed router left, and `ECO=repair` also repairs slew, capacitance, setup and hold on the extracted routing first. Either incremental route sweeps the whole block, about 21 minutes a pass on 12 threads (run B-8), and neither has yet routed clean on this block. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 12 threads the detailed route took 86 minutes and the sign-off run about 35 minutes (run B-9); on 8 threads the detailed route takes about two hours. Each stage reruns when the content of its inputs changes.
 
 `make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes). `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
 
