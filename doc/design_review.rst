@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row below is a fault that was shown with a failing case, and the specification carries every fix. Rows R-11 to R-15 come from a second review of the plan. The last column names the test or run that covers the case. Where that test has not yet run on the design, the closing column of the run table in ``runs/`` says so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row below is a fault that was shown with a failing case, and the specification carries every fix. Rows R-11 to R-15 come from a second review of the plan, and rows E-1 to E-9 from the review of the plan of ECO 1 (Bayer phase), which worked its cases through the changed sections of the specification and the ECO plan alone. The last column names the test or run that covers the case. Where that test has not yet run on the design, the closing column of the run table in ``runs/`` says so.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +88,48 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - A set is in use only while it is current or a stripe with its tag is in the pipeline, so a frame without stripes never holds a set.
      - Bench run ``fabric_reset`` with two such resets in succession, followed by a frame that must decode.
+   * - E-1
+     - Each column swap adds a mux level at the ``in_x`` and ``result`` endpoints, and each swap select drives 32 mux inputs across the VST. Copied cells keep their synthesis sizes, and the plan has no repair step, against a worst setup slack of +29.6 ps in release 1.1.
+     - high
+     - Release 1.1's sign-off parasitics give +433 ps at the ``in_x`` data pins and +103 ps at ``pix_data`` and ``skid_data``. After placement the ECO runs repair_design and setup and hold repair on the new logic only, with every start cell and untouched net held.
+     - ``signoff run signoff/rdc_bayer.toml``, timing and electrical checks in every mode.
+   * - E-2
+     - Scan insertion before placement can put a new flop far from its chain neighbour, and one inverting flop more flips the chain's polarity.
+     - medium
+     - Each phase register is placed at the power-virus register of its set, on the same clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
+     - ``make signoff``: scan shift through all eight chains of the ECO netlist, and hold in the ``shift`` mode.
+   * - E-3
+     - A signal and its buffered copies have one signature. Taking the root of ``config_data`` at the parser would hang 140 um of wire on a signed-off net.
+     - medium
+     - Of the nets that carry a value, the one whose driver lies nearest the new cell is taken. Clock, scan and test nets are never taken, and a value found only inverted gets an inverter.
+     - ``equiv`` against the resynthesized netlist, and the timing and electrical checks.
+   * - E-4
+     - The specification let a rejected frame header end the open set, so that a later packet would copy the current set over a phase already written.
+     - medium
+     - Only an accepted frame header (or a core reset) ends the open set, as the design already behaves. The specification says so.
+     - Bench run ``frames``, case ``phase_errors``, in which a rejected header stands between two control packets.
+   * - E-5
+     - The routed database is filled, so locking every start cell leaves no site for the new cells.
+     - low
+     - Fill is lifted before placement and put back where no new cell covers it, and the gaps get new fill.
+     - Placement, DRC and LVS checks of ``signoff/rdc_bayer.toml``, and its ``frozen`` check.
+   * - E-6
+     - A sweep of every cell that drives nothing would also remove taps, fill and cells that already float.
+     - low
+     - Only the old cones of the moved data pins are swept, back to any gate that still has a load. Cells without an output are never removed.
+     - ``frozen`` check (every removed cell listed), DRC and LVS.
+   * - E-7
+     - With register next states as the only compare points, a change that reaches a port or macro pin is missed, and a rare function such as a 12-input AND looks constant on 1,024 patterns.
+     - low
+     - Macro inputs, clock gate pins and output ports are compared too, macro outputs are random, and a stop net needs at least 16 ones and 16 zeros in 1,024 patterns.
+     - ``equiv`` and ``rtl`` of ``signoff/rdc_bayer.toml``.
+   * - E-8
+     - Equivalence alone leaves shift, timing, electrical rules, antennas, DRC, LVS, drop and the gate-level bench of the ECO netlist unchecked, and the hand-off views would stay those of release 1.1.
+     - medium
+     - ``signoff/rdc_bayer.toml`` runs every check with the same limits, ``make signoff`` runs the project's own checks on the ECO database and netlist, and ``make views`` writes the ECO's views.
+     - ``make signoff`` and ``make views``.
+   * - E-9
+     - The specification said that any malformed configuration packet marks its section missing. A packet of the wrong length fails its header checks, writes nothing and leaves the section received, in the design and the model alike.
+     - low
+     - The specification names the two cases apart. The design is unchanged.
+     - Bench run ``frames``, case ``phase_errors`` (a control packet of length 2).

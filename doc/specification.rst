@@ -206,6 +206,14 @@ The stream is a sequence of packets. Each packet is one header word followed by 
      - 0
      - 0
      - power-virus setting
+   * - 3
+     - 0
+     - 1
+     - column phase px of the Bayer pattern (ECO 1)
+   * - 3
+     - 0
+     - 2
+     - row phase py of the Bayer pattern (ECO 1)
 
 Order of packets
 ----------------
@@ -223,7 +231,7 @@ Every malformed packet puts the parser into discarding, and inside a frame it ab
 - An oversized code-block keeps its full payload and decodes normally.
 - Every code-block still missing from the stripe is dispatched as a zero-plane code-block, in order.
 
-The parser then discards packets up to the next frame header. While discarding it checks only packets whose header has the sync byte and type 1 or 2. Configuration packets are applied as usual, and every other packet is skipped up to its ``tlast`` without a pulse. A frame or stripe header without ``tlast`` is malformed and has no effect. Configuration words are written into the set as they arrive, so a malformed configuration packet marks its section as missing, and the configuration is incomplete until that section is received again.
+The parser then discards packets up to the next frame header. While discarding it checks only packets whose header has the sync byte and type 1 or 2. Configuration packets are applied as usual, and every other packet is skipped up to its ``tlast`` without a pulse. A frame or stripe header without ``tlast`` is malformed and has no effect. Configuration words are written into the set as they arrive, so a configuration packet whose header passed its checks and that is then truncated or oversized marks its section as missing, and the configuration is incomplete until that section is received again. A configuration packet whose header fails its checks (a wrong length, say) writes nothing and leaves its section as it was.
 
 ``stat_error`` is high for exactly one core cycle for each of these events:
 
@@ -237,14 +245,14 @@ A frame is unfinished from the acceptance of its header until the last code-bloc
 Configuration sets
 ==================
 
-The parser holds two configuration sets, each with every field of the four sections and the power-virus setting. One of them is the current set, used by the frame whose header was accepted last. Settings persist from frame to frame.
+The parser holds two configuration sets, each with every field of the four sections, the power-virus setting and the Bayer phase. One of them is the current set, used by the frame whose header was accepted last. Settings persist from frame to frame.
 
-- The first configuration packet after a frame header (or after a reset) whose header passes its checks opens the next set: the parser waits until no stripe that uses the other set is still in the pipeline, copies the current set into the other set, and then writes the packet's section into the other set. Later configuration packets write into the other set directly.
-- A frame header that is accepted with the next set open makes the other set current. A frame header without configuration packets keeps the current set, so the frame decodes with the previous frame's settings.
+- The first configuration packet after an accepted frame header (or after a reset) whose header passes its checks opens the next set: the parser waits until no stripe that uses the other set is still in the pipeline, copies the current set into the other set, and then writes the packet's section into the other set. Later configuration packets write into the other set directly.
+- A frame header that is accepted with the next set open makes the other set current. A rejected frame header leaves the next set open, so the packets after it write into the same set. A frame header without configuration packets keeps the current set, so the frame decodes with the previous frame's settings.
 - A frame header is accepted only when every section has been received since the last core reset or FIFO flush. A frame header with incomplete configuration is rejected and its frame is discarded, so a frame is never decoded with settings that were lost with a flushed FIFO.
 - A set is in use while it is current or while a stripe that carries its tag is in the pipeline, that is, from the stripe header until the stripe's last pixel beat has been accepted at the output. A frame that produces no stripe therefore never keeps a set in use.
 
-Every stripe carries the one-bit tag of its frame's set. The parser gives each dispatched code-block the band shift and reconstruction offset of that set. The inverse VST and the black level use the set of the stripe that is leaving, so they switch on the first beat of the new frame (``pix_frame_start``). The power-virus setting of the current set applies as soon as it becomes current. The pipeline never drains at a frame boundary. The parser stalls only when a configuration packet opens the next set while the other set is still in use.
+Every stripe carries the one-bit tag of its frame's set. The parser gives each dispatched code-block the band shift and reconstruction offset of that set. The inverse VST, the black level and the Bayer phase use the set of the stripe that is leaving, so they switch on the first beat of the new frame (``pix_frame_start``). The power-virus setting of the current set applies as soon as it becomes current. The pipeline never drains at a frame boundary. The parser stalls only when a configuration packet opens the next set while the other set is still in use.
 
 Code-block coding
 =================
@@ -388,7 +396,7 @@ A level raises ``read_valid`` from a register and holds it with its position unt
 Inverse VST and output
 ======================
 
-Each pixel x (signed 16 bits) of stripe row y and stripe column z belongs to Bayer channel k = 2 (y mod 2) + (z mod 2). With the channel's terms a, b, c and black level B from the stripe's set:
+Each pixel x (signed 16 bits) of stripe row y and stripe column z belongs to Bayer channel k = 2 ((y + py) mod 2) + ((z + px) mod 2), where px and py are the column and row phase of the stripe's set. Phase 0 gives k = 2 (y mod 2) + (z mod 2). With the channel's terms a, b, c and black level B from the stripe's set:
 
 .. math::
 
@@ -736,6 +744,9 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
    * - ``channel_set0``, ``channel_set1``
      - 256
      - channel k in bits 64k+63:64k, as in the configuration payload
+   * - ``phase_set0``, ``phase_set1``
+     - 2
+     - Bayer phase, px in bit 0 and py in bit 1 (ECO 1)
    * - ``virus``
      - 1
      - power-virus setting of the current set

@@ -108,10 +108,13 @@ GATESIM_LOGS := $(foreach run,$(GATESIM_RUNS),$(foreach start,$(GATESIM_STARTS),
 gatesim-final: $(GATESIM_LOGS)
 	@echo "gatesim-final PASS: $(words $(GATESIM_LOGS)) runs on $(GATESIM_NETLIST)"
 
-$(GATESIM_OUT)/bench: tb/rdc_tb.sv $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS)
+# BENCH_TB names another testbench of the same top, such as the ECO's patched one
+BENCH_TB ?= tb/rdc_tb.sv
+
+$(GATESIM_OUT)/bench: $(BENCH_TB) $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS)
 	mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rdc_tb --Mdir $(@D)/obj -o $(abspath $@) \
-	  $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS) tb/rdc_tb.sv > $(@D)/build.log 2>&1 \
+	  $(GATESIM_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS) $(BENCH_TB) > $(@D)/build.log 2>&1 \
 	  || (tail -n 20 $(@D)/build.log; false)
 
 # a run passes when its last verdict is BENCH PASS and nothing printed BENCH FAIL
@@ -123,7 +126,7 @@ $(GATESIM_OUT)/%.log: $(GATESIM_OUT)/bench
 
 # power-virus activity of the bench's workload run, on the RTL or on ACTIVITY_NETLIST
 ACTIVITY_OUT ?= build/activity
-ACTIVITY_BENCH := tests/activity/activity_tb.sv tb/rdc_tb.sv
+ACTIVITY_BENCH = tests/activity/activity_tb.sv $(BENCH_TB)
 ifdef ACTIVITY_NETLIST
 ACTIVITY_DESIGN := $(ACTIVITY_NETLIST) $(SCAN_MODELS) $(MACRO_MODELS)
 ACTIVITY_DEFINES := -DACTIVITY_NETLIST
