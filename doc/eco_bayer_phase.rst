@@ -53,12 +53,38 @@ The phase is read at input from the set of ``pixel_tag`` and at output from the 
 Netlist change
 ==============
 
-No tool computes a functional patch, so ``eco/bayer_phase/eco.tcl`` edits the routed database of the frozen flow (``build/rdc/final.odb``) by script:
+No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` derives one by simulation and ``eco/bayer_phase/eco_place.tcl`` and ``eco_route.tcl`` apply it to the routed database of the frozen flow (``build/rdc/final.odb``):
 
 1. The patched RTL is synthesized with the frozen synthesis settings (``build/eco/bayer_phase/synth.v``).
-2. Both netlists are simulated on the same random register states and inputs, and every net gets a signature. A register whose next state has another signature than in the database, or that is new, is changed.
-3. The fan-in cone of each changed register is taken from the new netlist only back to nets whose signature (or its complement) exists in the database. Those gates are copied into the database, and the register's data pin is moved to the copy. Gates that no longer drive anything are removed.
-4. Each new register becomes a scan flip-flop (``SDFHx1``) on a leaf of its unit's gated clock tree, and is inserted in the scan chain beside its nearest neighbour.
-5. New cells are placed with every unchanged cell locked, and only nets whose pins changed or moved lose their wires. Global and detailed routing are incremental, then the rows are filled and the GDS is written.
+2. Both netlists are simulated on the same 1,024 random register states, macro outputs and inputs, with scan held off. Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
+3. Where a changed register is put right by one routed net taking another value under a condition, the edit is a single mux on that net's loads (``s ? Z : Y``), with the condition taken from the new netlist near the new registers. The whole patched netlist is simulated again, and a substitution that leaves any register wrong is dropped.
+4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database or at a substitution's mux. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
+5. The old cones of the moved data pins are swept back to the first gate that still has a load.
+6. Each new register becomes a scan flop (``SDFHx1``) at the power-virus register of its set, on its clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
+7. Fill is lifted, new cells are placed with every start cell locked, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental. Lifted fill goes back wherever no new cell covers it, and the gaps get new fill.
 
-Signatures only find candidates. The sign-off configuration ``signoff/rdc_bayer.toml`` proves the result: ``equiv`` against the resynthesized netlist, ``rtl`` against the patched sources, and ``frozen`` against the start database.
+Signatures only find candidates. ``signoff/rdc_bayer.toml`` proves the result: ``equiv`` against the resynthesized netlist, ``rtl`` against the patched sources, and ``frozen`` against the start database, with every other check and the same limits.
+
+Targets
+=======
+
+The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_odd``, ``pix_data`` 32, ``skid_data`` 32) and adds the four phase registers. 89 of the changed registers are put right by 63 substitution muxes, and eight take copied cones, so the patch adds 279 gates and 4 flops and sweeps 21 dead gates. The goals of ``signoff/rdc_bayer.toml`` follow from that size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - at most 340
+     - 283 patch cells and up to 50 repair buffers (fill is not counted)
+   * - cells removed
+     - at most 30
+     - 21 dead gates, and a few buffers that repair may take out
+   * - cells moved, cells resized
+     - 0
+     - every start cell is locked and held out of repair
+   * - nets rerouted
+     - at most 600
+     - 526 nets touch a new cell or changed their pins

@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc unit_of {name} {
+  if {[regexp {^(eco_|u_config\.phases)} $name]} {
+    return "eco"
+  }
   if {[regexp {^lane_gen\\?\[(\d+)\\?\]} $name -> lane]} {
     return "lane$lane"
   }
@@ -49,7 +52,7 @@ for {set round 0} {$round < 12 && [llength $pending] > 0} {incr round} {
       }
       foreach other $terms {
         set neighbour [$other getInst]
-        if {[dict exists $unit $neighbour]} {
+        if {[dict exists $unit $neighbour] && [dict get $unit $neighbour] ne "eco"} {
           dict incr votes [dict get $unit $neighbour]
         }
       }

@@ -1,4 +1,4 @@
-include = ["signoff/rdc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/rdc.limits.toml", "signoff/power_sources.toml", "signoff/rdc_bayer_frozen.toml"]
 
 # ECO 1 on the frozen flow's final database: the patched sources and their resynthesis
 design = "build/eco/bayer_phase/src/design.json"
@@ -87,11 +87,11 @@ reason = "ECO 1 removes the dead gates of the old data cones and the fill cells 
 # goals from the size of the netlist patch (doc/eco_bayer_phase.rst, section Targets)
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 340
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -103,7 +103,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 600
 
 # each phase bit and the phase term of the channel select, broken in the built copy of the patched RTL
 [[fault]]

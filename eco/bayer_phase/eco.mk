@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_FROZEN := design.json $(shell git ls-files rtl tb model tests sim 2>/dev/null || find rtl tb model tests sim -type f)
 ECO_CONFIG := signoff/rdc_bayer.toml
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-gds signoff-eco
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-gds signoff-eco eco-model-test eco-bench eco-except check-eco-except
 
 $(eval $(call stage_hash,eco_sources,$(ECO_PATCHES) $(ECO_FROZEN) $(ECO_DIR)/design_json.py $(ECO_DIR)/eco.mk))
 
@@ -51,15 +51,22 @@ $(ECO_BUILD)/patch.tcl: $(FLOW_HASH)/eco_patch
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --tcl $@.new --summary $(ECO_BUILD)/patch.json
 	mv $@.new $@
 
-# the edit on the frozen flow's final database, to a routed and filled database
-$(eval $(call stage_hash,eco_layout,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco.tcl $(BACKEND_COMMON)))
+# the edit on the frozen flow's final database: new cells placed and sized, changed nets routed
+# globally, then the detailed route, fill and final views
+ECO_OPENROAD = /usr/bin/time -f '%e s' -o $(ECO_BUILD)/logs/$(1).time openroad -no_init -exit \
+  -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/$(1).log $(ECO_DIR)/$(1).tcl
+
+$(eval $(call stage_hash,eco_place,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(FLOW_RUN)/scan_chains.csv $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco_place.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,eco_route,$(ECO_BUILD)/2_groute.odb $(ECO_DIR)/eco_route.tcl $(BACKEND_COMMON)))
+
+$(ECO_BUILD)/2_groute.odb $(ECO_BUILD)/scan_chains.csv &: $(FLOW_HASH)/eco_place
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call ECO_OPENROAD,eco_place)
 
 eco-layout: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_HASH)/eco_layout
-	@mkdir -p $(ECO_BUILD)/logs
-	/usr/bin/time -f '%e s' -o $(ECO_BUILD)/logs/eco.time openroad -no_init -exit -threads $(FLOW_THREADS) \
-	  -log $(ECO_BUILD)/logs/eco.log $(ECO_DIR)/eco.tcl
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_HASH)/eco_route
+	$(call ECO_OPENROAD,eco_route)
 
 $(eval $(call stage_hash,eco_gds,$(ECO_BUILD)/final.def scripts/stream_gds.py $(ECO_DIR)/eco.mk))
 
@@ -80,6 +87,7 @@ ECO_IR_RUN ?= $(IR_RUN)
 
 signoff-eco: $(ECO_BUILD)/final.gds $(MACRO_LIBS)
 	status=0; \
+	$(MAKE) --no-print-directory check-eco-except || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	CHECK_DB=$(ECO_BUILD)/final.odb $(CLOCK_CHECK) > $(ECO_BUILD)/reports/final_clock.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|clock check)' $(ECO_BUILD)/reports/final_clock.txt; \
@@ -91,3 +99,21 @@ signoff-eco: $(ECO_BUILD)/final.gds $(MACRO_LIBS)
 	  BENCH_TB=$(ECO_SRC)/tb/rdc_tb.sv || status=1; \
 	$(MAKE) --no-print-directory ir-notes FLOW_RUN=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) IR_RUN=$(ECO_IR_RUN) || status=1; \
 	exit $$status
+
+# the patched model's tests, and its cases against those the patches carry
+eco-model-test: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	rm -rf $(ECO_BUILD)/cases
+	cd $(ECO_SRC) && $(PYTHON) -m model.cases --out $(CURDIR)/$(ECO_BUILD)/cases
+	diff -r --exclude=README $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
+
+# the patched bench on the patched RTL, as CI runs it
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/rdc_bayer_bench
+
+# [frozen] exceptions: the committed list must equal the one this build gives
+eco-except: $(ECO_BUILD)/final.odb
+	$(PYTHON) $(ECO_DIR)/frozen_except.py $(ECO_BUILD)/reports/eco_cells.txt > signoff/rdc_bayer_frozen.toml
+
+check-eco-except: $(ECO_BUILD)/final.odb
+	$(PYTHON) $(ECO_DIR)/frozen_except.py $(ECO_BUILD)/reports/eco_cells.txt | diff signoff/rdc_bayer_frozen.toml -

@@ -67,7 +67,8 @@ set data_lines {}
 proc eco_flop {args} { lappend ::flop_lines $args }
 proc eco_cell {args} { lappend ::cell_lines $args }
 proc eco_data {args} { lappend ::data_lines $args }
-proc eco_pin {args} { error "eco_pin is not expected in this patch: $args" }
+set pin_lines {}
+proc eco_pin {args} { lappend ::pin_lines $args }
 source $eco/patch.tcl
 
 proc centre {inst} {
@@ -191,6 +192,18 @@ foreach line $data_lines {
   $iterm connect [nearest_net $candidates [centre $inst]]
 }
 
+# loads that read a substitution's mux
+foreach line $pin_lines {
+  lassign $line name pin candidates
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect [nearest_net $candidates [centre $inst]]
+}
+
 # scan chain
 # The four new flops go into the chain as one string after the first one's neighbour. Each
 # scan flop inverts, so an even count keeps the chain's polarity.
@@ -214,6 +227,29 @@ foreach entry $new_flops {
 $next disconnect
 $next connect $previous
 puts "eco: [llength $new_flops] scan flops between [$head getName] and [[$next getInst] getName]"
+
+# chain listing with the new flops
+set input [open build/rdc/scan_chains.csv]
+set output [open $eco/scan_chains.csv w]
+puts $output [gets $input]
+set shift 0
+set chain_of_head {}
+while {[gets $input line] >= 0} {
+  lassign [split $line ,] chain clock position instance
+  if {$shift > 0 && $chain ne $chain_of_head} {
+    set shift 0
+  }
+  puts $output [join [list $chain $clock [expr {$position + $shift}] $instance] ,]
+  if {$instance eq [$head getName]} {
+    set chain_of_head $chain
+    foreach entry $new_flops {
+      incr shift
+      puts $output [join [list $chain $clock [expr {$position + $shift}] [[lindex $entry 0] getName]] ,]
+    }
+  }
+}
+close $input
+close $output
 
 # dead gates
 # Only the old cones of the moved data pins are swept, back to any gate that still has a load.
@@ -306,9 +342,30 @@ foreach net [$block getNets] {
   }
 }
 report_corners eco_placed $reports/timing.txt
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Repair runs only where the new logic misses, since a net shared with held cells cannot be
+# buffered (RSZ-3006).
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical pins over slew or capacitance after placement"
+if {$electrical > 0} {
+  repair_design
+}
+set setup_miss 0
+set hold_miss 0
+foreach corner {slow fast} {
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] < 10} {
+    set setup_miss 1
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] < 5} {
+    set hold_miss 1
+  }
+}
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 10
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin 5
+}
 report_corners eco_repaired $reports/timing.txt
 foreach object $held {
   $object setDoNotTouch 0
@@ -345,134 +402,21 @@ dict for {name net} $changed_nets {
 puts "eco: wires removed from $rerouted of [dict size $changed_nets] changed nets"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-# clock nets' rule at their pins
-# As in the frozen flow's ECO stage, the clock rule's spacing on M1 to M3 is the layer's default
-# for this route, since the routed clock access wires sit closer to the rails than the rule.
-set tech [ord::get_db_tech]
-set relaxed_rules {}
-foreach rule [$block getNonDefaultRules] {
-  foreach name {M1 M2 M3} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
-      lappend relaxed_rules [list $layer_rule [$layer_rule getSpacing]]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
-
-# routing
-# A pin next to a new cell can lose its last access point while its own net keeps its wires,
-# and the router then stops with DRT-1231. Such a net loses its wires too, and the route
-# starts again.
-proc route_changed {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::reports/route_drc.rpt -droute_end_iter 6 -verbose 1
-    } result]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-    if {$pins eq "" || $attempt == 3} {
-      error $result
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        puts "eco: wires removed from [[$iterm getNet] getName] for $pin"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-    }
-  }
-}
-route_changed
-foreach entry $relaxed_rules {
-  lassign $entry layer_rule spacing
-  $layer_rule setSpacing $spacing
-}
-check_antennas -report_file $reports/antennas.txt
-
-# fill back
-# A lifted fill cell goes back unless a new cell covers its place, and the gaps that the new
-# cells left get new fill.
-set fill_removed {}
+# state for the route
+set channel [open $eco/fill.txt w]
 foreach entry $fill {
-  lassign $entry name master x y orient
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set box [$inst getBBox]
-  set covered 0
-  foreach other [$block findOverlappingInsts [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-    if {$other ne $inst && ![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
-      set covered 1
-    }
-  }
-  if {$covered} {
-    lappend fill_removed $name
-    odb::dbInst_destroy $inst
-  }
+  puts $channel $entry
 }
-set fill_cells {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-global_connect
-
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $floating] > 0} {
-  error "[llength $floating] supply pins on no net: [lrange $floating 0 9]"
-}
-check_placement -verbose
-
-# what changed
+close $channel
 set channel [open $reports/eco_cells.txt w]
 puts $channel "added [llength $new_cells] (repair buffers not counted)"
 foreach inst $new_cells {
   puts $channel "  added [$inst getName] [[$inst getMaster] getName]"
 }
-puts $channel "removed [llength $removed] gates, [llength $fill_removed] fill cells"
-foreach name [concat $removed $fill_removed] {
+puts $channel "removed [llength $removed] gates"
+foreach name $removed {
   puts $channel "  removed $name"
 }
 puts $channel "rerouted $rerouted nets"
 close $channel
-
-# final views
-write_db $eco/final.odb
-write_def $eco/final.def
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $eco/final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco/final.spef
-}
-read_constraints
-report_corners final $reports/timing.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.txt
+write_db $eco/2_groute.odb
