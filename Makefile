@@ -45,6 +45,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include tests/tests.mk
+include eco/bayer_phase/eco.mk
 
 # what CI runs on every landing
 test: model-test check-cases ingress-check xprop xprop-selftest activity activity-selftest activity-idle activity-idle-selftest signoff-function place check-bumps signoff-early check-floorplan check-floorplan-selftest
