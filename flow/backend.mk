@@ -6,7 +6,8 @@ CLOCK_CHECK = openroad -no_init -exit -threads $(FLOW_THREADS) scripts/clock_che
 
 IR_RUN ?= B-4
 
-.PHONY: cts groute route eco finish gds signoff clock-check clock-check-selftest ir-map ir-map-selftest ir-notes
+.PHONY: cts groute route eco finish gds signoff-frozen clock-check clock-check-selftest slvt-check slvt-check-selftest \
+        ir-map ir-map-selftest ir-notes
 
 $(eval $(call stage_hash,cts,$(FLOW_RUN)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,groute,$(FLOW_RUN)/5_cts.odb flow/global_route.tcl $(BACKEND_COMMON)))
@@ -95,12 +96,29 @@ clock-check-selftest: $(FLOW_RUN)/5_cts.odb
 	grep -q '^FAIL  skew/slow' build/flow/selftest/clock_check.txt
 	@echo "clock_check failed the 5 ps skew limit, as it should"
 
-# whole sign-off, then the project's own checks on the final layout and netlist
-signoff: $(FLOW_RUN)/final.gds $(MACRO_LIBS)
+# SLVT share of the final database, unless CHECK_DB names another
+SLVT_LIMIT ?= 35
+SLVT_CHECK = openroad -no_init -exit scripts/slvt_check.tcl
+
+slvt-check:
+	SLVT_LIMIT=$(SLVT_LIMIT) $(SLVT_CHECK)
+
+# With a limit of 0% the check must fail on the same database.
+slvt-check-selftest:
+	@mkdir -p build/flow/selftest
+	@if SLVT_LIMIT=0 $(SLVT_CHECK) > build/flow/selftest/slvt_check.txt 2>&1; then \
+	  echo "slvt_check passed a 0% limit"; exit 1; \
+	fi
+	grep '^FAIL SLVT share' build/flow/selftest/slvt_check.txt
+	@echo "slvt_check failed the 0% limit, as it should"
+
+# whole sign-off of the frozen design, then the project's own checks on its final layout and netlist
+signoff-frozen: $(FLOW_RUN)/final.gds $(MACRO_LIBS)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	CHECK_DB=$(FLOW_RUN)/final.odb $(CLOCK_CHECK) > $(FLOW_RUN)/reports/final_clock.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|clock check)' $(FLOW_RUN)/reports/final_clock.txt; \
+	$(MAKE) --no-print-directory slvt-check CHECK_DB=$(FLOW_RUN)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_RUN)/final.v SCAN_OUT=build/scan/final || status=1; \
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(FLOW_RUN)/final.v XPROP_OUT=build/xprop/final || status=1; \
 	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(FLOW_RUN)/final.v || status=1; \

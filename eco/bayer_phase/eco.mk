@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_FROZEN := design.json $(shell git ls-files rtl tb model tests sim 2>/dev/null || find rtl tb model tests sim -type f)
 ECO_CONFIG := signoff/rdc_bayer.toml
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-gds signoff-eco eco-model-test eco-bench eco-except check-eco-except
+.PHONY: signoff eco-sources eco-synth eco-patch eco-layout eco-gds signoff-eco eco-model-test eco-bench eco-except check-eco-except
 
 $(eval $(call stage_hash,eco_sources,$(ECO_PATCHES) $(ECO_FROZEN) $(ECO_DIR)/design_json.py $(ECO_DIR)/eco.mk))
 
@@ -91,6 +91,7 @@ signoff-eco: $(ECO_BUILD)/final.gds $(MACRO_LIBS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	CHECK_DB=$(ECO_BUILD)/final.odb $(CLOCK_CHECK) > $(ECO_BUILD)/reports/final_clock.txt 2>&1 || status=1; \
 	grep -E '^(FAIL|clock check)' $(ECO_BUILD)/reports/final_clock.txt; \
+	$(MAKE) --no-print-directory slvt-check CHECK_DB=$(ECO_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/final.v SCAN_OUT=build/scan/eco || status=1; \
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(ECO_BUILD)/final.v XPROP_OUT=build/xprop/eco || status=1; \
 	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(ECO_BUILD)/final.v GATESIM_OUT=build/gatesim/eco \
@@ -117,3 +118,10 @@ eco-except: $(ECO_BUILD)/final.odb
 
 check-eco-except: $(ECO_BUILD)/final.odb
 	$(PYTHON) $(ECO_DIR)/frozen_except.py $(ECO_BUILD)/reports/eco_cells.txt | diff signoff/rdc_bayer_frozen.toml -
+
+# both databases, the frozen design first
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
