@@ -119,9 +119,9 @@ eco-except: $(ECO_BUILD)/final.odb
 check-eco-except: $(ECO_BUILD)/final.odb
 	$(PYTHON) $(ECO_DIR)/frozen_except.py $(ECO_BUILD)/reports/eco_cells.txt | diff signoff/rdc_bayer_frozen.toml -
 
-# both databases, the frozen design first
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+# both databases
+# With make -j 2 the two sign-off runs go side by side. The cell models that both runs' own checks
+# simulate with are built first, once.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen signoff-eco: $(SCAN_MODELS)
