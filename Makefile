@@ -4,7 +4,7 @@ CONFIG := signoff/rdc.toml
 JOBS ?= 8
 
 
-.PHONY: all test ci macro-libs ingress-check cases check-cases model-test bench signoff-function signoff-early signoff clean-signoff
+.PHONY: all test function-checks ci macro-libs ingress-check cases check-cases model-test bench signoff-function signoff-early signoff clean-signoff
 
 all: test
 
@@ -48,5 +48,15 @@ include tests/tests.mk
 include eco/bayer_phase/eco.mk
 
 # what CI runs on every landing
-test: model-test check-cases ingress-check xprop xprop-selftest activity activity-selftest activity-idle activity-idle-selftest signoff-function place check-bumps signoff-early check-floorplan check-floorplan-selftest
-	@echo "test: $(words $^) passed, 0 failed"
+# The checks that need no layout run one after another in a make of their own. Under make -j the
+# flow through placement then starts at once beside them and keeps its job slot between stages.
+# That make warns that -j1 resets its jobserver, which is intended.
+FUNCTION_CHECKS := signoff-function model-test check-cases ingress-check xprop xprop-selftest activity \
+  activity-selftest activity-idle activity-idle-selftest eco-model-test eco-bench
+LAYOUT_CHECKS := place check-bumps signoff-early check-floorplan check-floorplan-selftest
+
+function-checks: $(MACRO_LIBS)
+	$(MAKE) -j1 --no-print-directory $(FUNCTION_CHECKS)
+
+test: $(LAYOUT_CHECKS) function-checks
+	@echo "test: $(words $(FUNCTION_CHECKS) $(LAYOUT_CHECKS)) passed, 0 failed"

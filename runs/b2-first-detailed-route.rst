@@ -21,12 +21,12 @@ Pin access took 6 min 26 s. The passes then ran as follows, the first at 27 GB o
    [INFO DRT-0199]   Number of violations = 4415.      (pass 1, 52 min 40 s)
    [INFO DRT-0199]   Number of violations = 3060.      (pass 2, 37 min 37 s)
 
-The session ended during the fourth pass, so no routed database was written.
+The run was stopped during the fourth pass, before it finished, so no routed database was written.
 
 Diagnosis
 =========
 
-Three quarters of the first pass's violations lay on M2 and M3, and the largest class was the M2 end-of-line keep-out, which arises where pins of abutting cells are reached on M2. The rows outside the macros are 64% full (the specification's 53% utilization counts the macros), detailed placement left no space between cells, and the guides used M2 at 48% while M5 to M7 carried 3 to 14%. At three passes in 2 h 12 min with 3,060 violations left, the run would not have converged within a working session.
+Three quarters of the first pass's violations lay on M2 and M3, and the largest class was the M2 end-of-line keep-out, which arises where pins of abutting cells are reached on M2. The rows outside the macros are 64% full (the specification's 53% utilization counts the macros), detailed placement left no space between cells, and the guides used M2 at 48% while M5 to M7 carried 3 to 14%. At three passes in 2 h 12 min with 3,060 violations left, the run would not have converged in a practical time.
 
 Fix
 ===

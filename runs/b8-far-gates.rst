@@ -121,7 +121,7 @@ The reroute of that one net did not converge in time. The router swept the whole
 pass 0 took 20 min 51 s and left 167 violations, pass 1 left 167, and pass 2 stopped with DRT-1231
 on ``lane_gen\[3\].u_lane.queue_negative\[0\]\[1\]$_DFFE_PP_/SI``. The stage then removed the
 wires of that pin's net (``_002365_``) and started again, and its second pass 0 left 334
-violations. It was stopped after 82 minutes. For the sign-off figures of this session, the routed
+violations. It was stopped after 82 minutes. For the sign-off figures of run B-8, the routed
 database was copied by hand as the ECO stage's output and the flow went on from the finishing
 stage, so the sign-off run below judges the router's database with its one marker. The ECO stage
 now does the same with ``ECO=off``, make's default, and routes the leftovers again only with
