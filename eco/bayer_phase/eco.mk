@@ -58,15 +58,19 @@ ECO_OPENROAD = /usr/bin/time -f '%e s' -o $(ECO_BUILD)/logs/$(1).time openroad -
 
 $(eval $(call stage_hash,eco_place,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(FLOW_RUN)/scan_chains.csv $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco_place.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,eco_route,$(ECO_BUILD)/2_groute.odb $(ECO_DIR)/eco_route.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,eco_finish,$(ECO_BUILD)/3_route.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_DIR)/eco_finish.tcl $(BACKEND_COMMON)))
 
-$(ECO_BUILD)/2_groute.odb $(ECO_BUILD)/scan_chains.csv &: $(FLOW_HASH)/eco_place
+$(ECO_BUILD)/2_groute.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_BUILD)/scan_chains.csv &: $(FLOW_HASH)/eco_place
 	@mkdir -p $(ECO_BUILD)/logs
 	$(call ECO_OPENROAD,eco_place)
 
+$(ECO_BUILD)/3_route.odb: $(FLOW_HASH)/eco_route
+	$(call ECO_OPENROAD,eco_route)
+
 eco-layout: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_HASH)/eco_route
-	$(call ECO_OPENROAD,eco_route)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_HASH)/eco_finish
+	$(call ECO_OPENROAD,eco_finish)
 
 $(eval $(call stage_hash,eco_gds,$(ECO_BUILD)/final.def scripts/stream_gds.py $(ECO_DIR)/eco.mk))
 

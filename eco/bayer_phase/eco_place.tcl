@@ -419,4 +419,14 @@ foreach name $removed {
 }
 puts $channel "rerouted $rerouted nets"
 close $channel
+set channel [open $eco/placed.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $channel
 write_db $eco/2_groute.odb
