@@ -7,7 +7,7 @@ ECO_CONFIG := signoff/rdc_bayer.toml
 
 .PHONY: signoff eco-sources eco-synth eco-patch eco-layout eco-gds signoff-eco eco-model-test eco-bench eco-except check-eco-except
 
-$(eval $(call stage_hash,eco_sources,$(ECO_PATCHES) $(ECO_FROZEN) $(ECO_DIR)/design_json.py $(ECO_DIR)/eco.mk))
+$(eval $(call stage_hash,eco_sources,$(ECO_PATCHES) $(ECO_FROZEN) $(ECO_DIR)/design_json.py))
 
 # patched copy of the frozen sources
 # Patches apply in the order of their names. Each generated case file must match what the
