@@ -71,7 +71,8 @@ Release 1.1 is commit fe9cbf2, whose flow is that of commit 0552541 with the ECO
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell, for simulation only |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | synthesis configuration and the Tcl stages of the implementation flow |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of the frozen design and of ECO 1, and the specification's limits |
+| `eco/` | ECO 1 (Bayer phase): patches of the sources, the netlist patch and the layout scripts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -85,7 +86,20 @@ The test command, which CI runs on every change:
 
     make test
 
-It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. On 4 threads it took 27 minutes.
+It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, applies ECO 1's patches to a copy of the sources and runs their model tests, case check and `signoff run signoff/rdc_bayer.toml --only lock,design,bench`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. CI runs it as `make -j 2 test`: the flow through placement is the longest chain and takes one job, and the checks that need no layout run one after another in the other.
+
+| Step | Time, default threads |
+|---|---|
+| Model tests, case check, ingress, four-state and activity checks with their self-tests | 68 s |
+| `signoff-function` (lock, design, bench, coverage, mutants) | 142 s |
+| ECO 1 sources, model test and case check; ECO 1 bench | 14 s; 28 s |
+| Synthesis | 127 s |
+| Floorplan, grid, bumps, scan replacement, global placement and scan stitching | 106 s |
+| Repair and detailed placement | 147 s |
+| `signoff-early` | 95 s |
+| Floorplan checks and bump map check | 74 s |
+
+The figures come from `make test` run one target at a time on a clean clone of commit 492fc02 on an idle machine (the ECO 1 rows from single runs of `make eco-model-test` at commit 5accbda and `make eco-bench` at commit 45f7901), which took 12 minutes 41 seconds in all (14 minutes 33 seconds with 4 threads on 4 cores). Synthesis and placement use little more than one core, so more threads do not shorten CI, while the sign-off runs scale with `JOBS`. With the two jobs side by side, `.ci/run` took 9 minutes 50 seconds and 10 minutes 20 seconds on clean clones (commits 2dd9f98 and 45f7901 with the change), pinned to 8 of 15 cores while other work loaded the machine. The 27 minutes of release 1.1 could not be reproduced. The detailed placement stage does not repeat exactly: nine placements of one stitched database gave six databases that differ in the orientation of one to three cells, so a rebuild can differ from a release from placement on.
 
 The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the ECO stage (`ECO=repair`) repairs slew, capacitance, setup and hold on the extracted routing, and routes the changed nets and those under any marker that the detailed router left; `ECO=reroute` only routes the latter, and `ECO=off` passes the routed database on unchanged. The ECO's router visits the whole block in each pass, about 21 to 25 minutes a pass on 12 threads (trial E2 in `runs/b10-eco.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 12 threads the detailed route took 86 minutes and the sign-off run about 35 minutes (run B-9), and the ECO stage 43 minutes (run B-10); on the machine of run B-11 the detailed route took 38 minutes and the ECO stage 20. Each stage reruns when the content of its inputs changes.
 
