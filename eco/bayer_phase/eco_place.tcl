@@ -313,11 +313,10 @@ place_new
 
 # sizing and timing of the new logic
 # Every start cell and every net that no new cell touches is held, so that repair sizes and
-# buffers the new logic only. The frozen extraction stands for the unchanged nets.
+# buffers the new logic only. Every net is estimated from placement: the frozen extraction left
+# the added branches of changed nets out, and read +14.2 ps where the routed ECO had -346.7 ps
+# (run B-12's first ECO layout).
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner build/rdc/final.spef
-}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {

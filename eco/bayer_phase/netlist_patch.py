@@ -650,12 +650,9 @@ def main():
                 load_moves.append((load, muxes[key]))
         cone_sizes[register] = 0
 
-    # nets that the substitutions change carry new values that cone copies may stop at
-    if substitutions:
-        check_substitutions(substitutions)
-        for net, value in sorted(last_patched[0].items()):
-            if net in routed_values and not np.array_equal(value, routed_values[net]) and balanced(value):
-                known.setdefault(value.tobytes(), []).append(net)
+    # Cone copies stop only at nets that the substitutions leave as they were. Stopping behind a
+    # substitution's mux put a copied half of the final adder after the routed half in series,
+    # 347 ps over the setup limit in run B-12's first ECO layout.
 
     for register, name, data, old in changed:
         if old in substitutions or old in fixed_by_others:
