@@ -56,7 +56,7 @@ $(ECO_BUILD)/patch.tcl: $(FLOW_HASH)/eco_patch
 ECO_OPENROAD = /usr/bin/time -f '%e s' -o $(ECO_BUILD)/logs/$(1).time openroad -no_init -exit \
   -threads $(FLOW_THREADS) -log $(ECO_BUILD)/logs/$(1).log $(ECO_DIR)/$(1).tcl
 
-$(eval $(call stage_hash,eco_place,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(FLOW_RUN)/scan_chains.csv $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco_place.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,eco_place,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(FLOW_RUN)/scan_chains.csv $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco_place.tcl $(ECO_DIR)/spef_filter.py $(BACKEND_COMMON)))
 $(eval $(call stage_hash,eco_route,$(ECO_BUILD)/2_groute.odb $(ECO_DIR)/eco_route.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,eco_finish,$(ECO_BUILD)/3_route.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_DIR)/eco_finish.tcl $(BACKEND_COMMON)))
 

@@ -313,10 +313,35 @@ place_new
 
 # sizing and timing of the new logic
 # Every start cell and every net that no new cell touches is held, so that repair sizes and
-# buffers the new logic only. Every net is estimated from placement: the frozen extraction left
-# the added branches of changed nets out, and read +14.2 ps where the routed ECO had -346.7 ps
-# (run B-12's first ECO layout).
+# buffers the new logic only. Nets that touch a new cell or changed their pins are estimated
+# from placement, and the rest keep the frozen extraction. With the frozen extraction on every
+# net the added branches were left out (+14.2 ps here, -346.7 ps routed, run B-12's first ECO
+# layout), and with estimates on every net the block read -368.4 ps at SS and -30.3 ps of hold
+# at FF before any route.
+set touched_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {![dict exists $cells_before [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    lappend touched_names $name
+  }
+}
+set channel [open $eco/touched_nets.txt w]
+puts $channel [join $touched_names \n]
+close $channel
+puts [exec python3 eco/bayer_phase/spef_filter.py build/rdc/final.spef $eco/touched_nets.txt $eco/untouched.spef]
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco/untouched.spef
+}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
