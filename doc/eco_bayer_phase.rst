@@ -58,17 +58,17 @@ No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` der
 1. The patched RTL is synthesized with the frozen synthesis settings (``build/eco/bayer_phase/synth.v``).
 2. Both netlists are simulated on the same 1,024 random register states, macro outputs and inputs, with scan held off. Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
 3. Where a changed register is put right by one routed net taking another value under a condition, the edit is a single mux on that net's loads (``s ? Z : Y``), with the condition taken from the new netlist near the new registers. The whole patched netlist is simulated again, and a substitution that leaves any register wrong is dropped.
-4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database or at a substitution's mux. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
+4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database and that no substitution changes. A copy that stopped behind a substitution's mux would put its logic in series with the routed logic. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
 5. The old cones of the moved data pins are swept back to the first gate that still has a load.
 6. Each new register becomes a scan flop (``SDFHx1``) at the power-virus register of its set, on its clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
-7. Fill is lifted, new cells are placed with every start cell locked, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental. Lifted fill goes back wherever no new cell covers it, and the gaps get new fill.
+7. Fill is lifted, and new cells are placed with every start cell locked. Nets that touch a new cell are timed from placement and the rest from the frozen extraction, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental. Lifted fill goes back wherever no new cell covers it, and the gaps get new fill.
 
 Signatures only find candidates. ``signoff/rdc_bayer.toml`` proves the result: ``equiv`` against the resynthesized netlist, ``rtl`` against the patched sources, and ``frozen`` against the start database, with every other check and the same limits.
 
 Targets
 =======
 
-The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_odd``, ``pix_data`` 32, ``skid_data`` 32) and adds the four phase registers. 89 of the changed registers are put right by 63 substitution muxes, and eight take copied cones, so the patch adds 279 gates and 4 flops and sweeps 21 dead gates. The goals of ``signoff/rdc_bayer.toml`` follow from that size:
+The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_odd``, ``pix_data`` 32, ``skid_data`` 32) and adds the four phase registers. 89 of the changed registers are put right by 63 substitution muxes, and eight take copied cones, so the patch adds 283 gates and 4 flops and sweeps 21 dead gates. The goals of ``signoff/rdc_bayer.toml`` follow from that size:
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_o
      - Derivation
    * - cells added
      - at most 340
-     - 283 patch cells and up to 50 repair buffers (fill is not counted)
+     - 287 patch cells and up to 50 repair buffers (fill is not counted)
    * - cells removed
      - at most 30
      - 21 dead gates, and a few buffers that repair may take out
@@ -87,4 +87,4 @@ The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_o
      - every start cell is locked and held out of repair
    * - nets rerouted
      - at most 600
-     - 526 nets touch a new cell or changed their pins
+     - 531 nets touch a new cell or changed their pins
