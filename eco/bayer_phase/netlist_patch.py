@@ -312,6 +312,13 @@ def main():
             break
         new_values = synthesized.simulate(sources)
 
+    # logic depth of every routed net from the registers and inputs
+    net_depth = {}
+    for net in sorted(routed.order, key=routed.order.get):
+        name = routed.gate(net)
+        inputs = [net_name(n) for p, n in routed.instances[name][1].items() if p != routed.drivers[net][1]]
+        net_depth[net] = 1 + max((net_depth.get(n, 0) for n in inputs), default=0)
+
     # routed nets by value; clock, scan and constant nets are never taken
     known = {}
     for net, value in sorted(routed_values.items()):
@@ -399,6 +406,10 @@ def main():
         leaf = driver is None or cells.get(synthesized.instances[driver[0]][0]) is None \
             or cells[synthesized.instances[driver[0]][0]]["sequential"]
         if candidates and (leaf or balanced(value)):
+            # Of nets with one value, only the shallowest and their buffered copies are offered,
+            # so that a copy never starts deep inside routed logic.
+            shallowest = min(net_depth.get(c, 0) for c in candidates)
+            candidates = [c for c in candidates if net_depth.get(c, 0) <= shallowest + 2]
             mapping[net] = candidates
             return candidates
         complement = known.get((~value).tobytes())
@@ -650,9 +661,21 @@ def main():
                 load_moves.append((load, muxes[key]))
         cone_sizes[register] = 0
 
-    # Cone copies stop only at nets that the substitutions leave as they were. Stopping behind a
-    # substitution's mux put a copied half of the final adder after the routed half in series,
-    # 347 ps over the setup limit in run B-12's first ECO layout.
+    # Cone copies stop only at nets that the substitutions leave as they were. A net behind a
+    # substitution's mux no longer carries the value it was matched on, and stopping there put a
+    # copied half of the final adder after the routed half in series (-346.7 ps in run B-12's
+    # first ECO layout).
+    if substitutions:
+        check_substitutions(substitutions)
+        moved = {net for net, value in last_patched[0].items()
+                 if net in routed_values and not np.array_equal(value, routed_values[net])}
+        for key in list(known):
+            kept = [net for net in known[key] if net not in moved]
+            if kept:
+                known[key] = kept
+            else:
+                del known[key]
+        print(f"netlist patch: {len(moved)} routed nets change value under the substitutions")
 
     for register, name, data, old in changed:
         if old in substitutions or old in fixed_by_others:
