@@ -58,7 +58,8 @@ ECO_OPENROAD = /usr/bin/time -f '%e s' -o $(ECO_BUILD)/logs/$(1).time openroad -
 
 $(eval $(call stage_hash,eco_place,$(FLOW_RUN)/final.odb $(FLOW_RUN)/final.spef $(FLOW_RUN)/scan_chains.csv $(ECO_BUILD)/patch.tcl $(ECO_DIR)/eco_place.tcl $(ECO_DIR)/spef_filter.py $(BACKEND_COMMON)))
 $(eval $(call stage_hash,eco_route,$(ECO_BUILD)/2_groute.odb $(ECO_DIR)/eco_route.tcl $(BACKEND_COMMON)))
-$(eval $(call stage_hash,eco_finish,$(ECO_BUILD)/3_route.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_DIR)/eco_finish.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,eco_repair,$(ECO_BUILD)/3_route.odb $(ECO_DIR)/eco_repair.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,eco_finish,$(ECO_BUILD)/4_repair.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/repair_placed.txt $(ECO_BUILD)/fill.txt $(ECO_DIR)/eco_finish.tcl $(BACKEND_COMMON)))
 
 $(ECO_BUILD)/2_groute.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_BUILD)/scan_chains.csv &: $(FLOW_HASH)/eco_place
 	@mkdir -p $(ECO_BUILD)/logs
@@ -66,6 +67,10 @@ $(ECO_BUILD)/2_groute.odb $(ECO_BUILD)/placed.txt $(ECO_BUILD)/fill.txt $(ECO_BU
 
 $(ECO_BUILD)/3_route.odb: $(FLOW_HASH)/eco_route
 	$(call ECO_OPENROAD,eco_route)
+
+# timing repair of the new logic on the extracted route, a copy when nothing misses
+$(ECO_BUILD)/4_repair.odb $(ECO_BUILD)/repair_placed.txt &: $(FLOW_HASH)/eco_repair
+	$(call ECO_OPENROAD,eco_repair)
 
 eco-layout: $(ECO_BUILD)/final.odb
 

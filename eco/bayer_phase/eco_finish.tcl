@@ -3,7 +3,7 @@ source flow/corners.tcl
 set eco build/eco/bayer_phase
 set reports $eco/reports
 
-read_db $eco/3_route.odb
+read_db $eco/4_repair.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 
@@ -14,13 +14,17 @@ set db [ord::get_db]
 # A lifted fill cell goes back unless a new cell covers its place, and the gaps that the new
 # cells left get new fill.
 # Only cells that the ECO placed can cover a lifted fill cell, so their boxes are kept by row.
-set channel [open $eco/placed.txt]
 set placed [dict create]
-foreach line [split [string trim [read $channel]] \n] {
-  lassign $line x0 y0 x1 y1
-  dict lappend placed $y0 [list $x0 $x1]
+foreach file [list $eco/placed.txt $eco/repair_placed.txt] {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} {
+      lassign $line x0 y0 x1 y1
+      dict lappend placed $y0 [list $x0 $x1]
+    }
+  }
+  close $channel
 }
-close $channel
 set fill_removed {}
 set channel [open $eco/fill.txt]
 set fill [split [string trim [read $channel]] \n]
