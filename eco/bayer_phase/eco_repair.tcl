@@ -46,8 +46,10 @@ if {$misses == 0} {
 }
 
 # new cells
-# Only the cells that the ECO added may be sized or buffered. Every other cell and every net that
-# touches no new cell is held.
+# Only the cells that the ECO added may be sized, and every other cell is held. Nets stay free, so
+# that repair can put a buffer between a routed driver and the branches that the ECO hung on it:
+# in run B-12 the routed final adder slowed by the copied cones' loads until pix_data[30] missed
+# by 322.7 ps. A held net also stops repair_timing with ODB-0373 when it buffers one.
 set added [dict create]
 set channel [open $reports/eco_cells.txt]
 foreach line [split [read $channel] \n] {
@@ -81,16 +83,6 @@ foreach net [$block getNets] {
     continue
   }
   dict set nets_before [$net getName] [net_pins $net]
-  set touched 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $added [[$iterm getInst] getName]]} {
-      set touched 1
-    }
-  }
-  if {!$touched && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
 }
 
 # repair
