@@ -159,7 +159,19 @@ foreach line $flop_lines {
   lappend new_cells $inst
 }
 
-# copied gates, each beside the register whose cone it belongs to
+# copied gates
+# A gate is placed at the mean of the drivers of its routed inputs, or beside the register whose
+# cone it belongs to when it has none, so that the routed drivers keep short branches. Placed
+# beside their registers, the copies loaded release 1.1's final adder with long wires, and
+# pix_data[30] missed setup by 322.7 ps (run B-12's third ECO layout).
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  return {}
+}
 foreach line $cell_lines {
   lassign $line name master owner pins output_pin output_net
   set owner_inst [$block findInst $owner]
@@ -168,11 +180,27 @@ foreach line $cell_lines {
   }
   set location [centre $owner_inst]
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation {*}[$owner_inst getLocation]
-  $inst setPlacementStatus PLACED
+  set xs {}
+  set ys {}
   foreach {pin candidates} $pins {
-    [$inst findITerm $pin] connect [nearest_net $candidates $location]
+    set net [nearest_net $candidates $location]
+    [$inst findITerm $pin] connect $net
+    if {![string match "$prefix*" [$net getName]]} {
+      set point [driver_centre $net]
+      if {$point ne ""} {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    }
   }
+  if {[llength $xs] > 0} {
+    set x [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    $inst setLocation $x $y
+  } else {
+    $inst setLocation {*}[$owner_inst getLocation]
+  }
+  $inst setPlacementStatus PLACED
   [$inst findITerm $output_pin] connect [net_named $output_net]
   lappend new_cells $inst
 }

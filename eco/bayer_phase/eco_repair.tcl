@@ -46,10 +46,7 @@ if {$misses == 0} {
 }
 
 # new cells
-# Only the cells that the ECO added may be sized, and every other cell is held. Nets stay free, so
-# that repair can put a buffer between a routed driver and the branches that the ECO hung on it:
-# in run B-12 the routed final adder slowed by the copied cones' loads until pix_data[30] missed
-# by 322.7 ps. A held net also stops repair_timing with ODB-0373 when it buffers one.
+# Only the cells that the ECO added may be sized, and every other cell is held.
 set added [dict create]
 set channel [open $reports/eco_cells.txt]
 foreach line [split [read $channel] \n] {
@@ -86,9 +83,10 @@ foreach net [$block getNets] {
 }
 
 # repair
+# Only sizes and flavours of the new cells change. Buffering would move loads off held cells,
+# which stops repair_timing with ODB-0370.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 report_corners eco_repair $reports/timing.txt
 foreach object $held {
   $object setDoNotTouch 0
