@@ -30,7 +30,13 @@ foreach corner {slow fast} {
 read_constraints
 report_corners eco_routed $reports/timing.txt
 
-set misses 0
+proc report_electrical_counts {} {
+  puts [format "eco: %d pins over slew, %d over capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_electrical_counts
+
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner {slow fast} {
   foreach side {max min} {
     if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
@@ -39,7 +45,7 @@ foreach corner {slow fast} {
   }
 }
 if {$misses == 0} {
-  puts "eco: routed timing met, nothing to repair"
+  puts "eco: routed timing and electrical rules met, nothing to repair"
   close [open $eco/repair_placed.txt w]
   write_db $eco/4_repair.odb
   exit
@@ -83,9 +89,13 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Only sizes and flavours of the new cells change. Buffering would move loads off held cells,
-# which stops repair_timing with ODB-0370.
+# Slew and capacitance first: the select nets of the substitution muxes fan out to 34 pins across
+# the VST, and an unbuffered one read 417 ps of slew in run B-12's fourth layout. Those nets have
+# new cells only, so buffering them moves no held load. Timing repair then only changes sizes and
+# flavours of new cells, since its buffering would move loads off held cells and stop with ODB-0370.
 global_route -start_incremental
+repair_design
+report_electrical_counts
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 report_corners eco_repair $reports/timing.txt
 foreach object $held {
