@@ -323,18 +323,18 @@ The block's share of the static drop is the specification's limit: 3% per rail a
 
 The worst drop of VDD lies at the west edge at the FIFO macro, and that of VSS at the register tree's clock buffer ``clkbuf_2_3__f_clk_core_regs`` (111.5, 98.8 um), on the spine. The maps and a note on each hot spot are in the run record "Static IR drop, run B-10"; run B-11 drew the same maps, byte for byte, and the same notes.
 
-Release 1.2: ECO 1
-==================
+ECO 1 (Bayer phase), not yet released
+=====================================
 
-Release 1.2 is release 1.1's routed database with ECO 1 (Bayer phase) applied by script, run B-12. Its database, GDS and netlist are ``build/eco/bayer_phase/final.odb``, ``final.gds`` and ``final.v``, and ``make views VIEWS_SOURCE=build/eco/bayer_phase VIEWS_OUT=build/views/eco`` writes its views. This is the database to tape out. The rest of this manual gives release 1.1's figures where this section gives no other.
+ECO 1 adds the Bayer phase to the configuration and is made by script on release 1.1's routed database (``build/eco/bayer_phase/``, ``signoff/rdc_bayer.toml``). Run B-12's fourth layout of it is not signed off: its netlist differs from the patched design on 37 output register bits and misses setup by 84.1 ps, so it is not delivered. Release 1.1 stays the database to tape out, and every figure in this manual is release 1.1's.
 
-What changes for integration:
+When ECO 1 is released, integration will see these changes, and no others:
 
-- Configuration section 3, word 0, bit 1 is the column phase and bit 2 the row phase of the Bayer pattern, held in each configuration set like every other field (the specification's sections Configuration payload and Inverse VST and output). A stream that leaves both bits at 0 gives release 1.1's pixels bit for bit.
-- Chain 4 gains the four phase registers after ``u_config.virus_set[0]`` and grows from 1,630 to 1,634 flops, so the longest chain takes 1,634 shift cycles (16.34 us at 100 MHz). The other chains, the chain ends and the chains' polarity stay as they were. The chain table of this manual is that of release 1.2.
-- The timing views are written again from the ECO database. CHANGED_TIMING
+- Configuration section 3, word 0, bit 1 is the column phase and bit 2 the row phase of the Bayer pattern, held in each configuration set like every other field (the specification's sections Configuration payload and Inverse VST and output). A stream that leaves both bits at 0 gives release 1.1's pixels bit for bit, and release 1.1 ignores the two bits.
+- Chain 4 gains the four phase registers after ``u_config.virus_set[0]`` and grows from 1,630 to 1,634 flops (run B-12), so the longest chain takes 1,634 shift cycles. The chains' ends and polarity stay as they are.
+- The timing views are written again from the ECO database (``make views VIEWS_SOURCE=build/eco/bayer_phase VIEWS_OUT=build/views/eco``).
 
-What does not change: the ports, pins and their order, the outline, the macros and their places, the power grid and the bump map, the clock tree (the four flops hang on an existing leaf of the configuration sets' gated clock), the resets, the modes and the test pins. Throughput and latency are those of release 1.1.
+The ports, pins and their order, the outline, the macros and their places, the power grid and bump map, the clock tree, the resets, the modes and the test pins stay as they are, and the ``frozen`` check of run B-12 passed on each of them.
 
 Known limits
 ============

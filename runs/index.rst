@@ -114,8 +114,16 @@ Implementation runs
      - 0
      - 0 (ECO router), 0 (sign-off routing check)
      - 15,435 (56%)
+   * - B-12
+     - release 1.1's database again from a clean checkout, byte for byte; ECO 1 laid on it four times, sign-off of the fourth fails (not released)
+     - -84.1 (SS, sign-off, ECO 1)
+     - -0.89 (finishing stage)
+     - +7.2 (sign-off, ECO 1)
+     - 0
+     - 0 (ECO router), 0 (sign-off routing check)
+     - 11,389 (sign-off cell area, release 1.1: 11,359)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`.
 
 ``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``.
 

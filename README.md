@@ -12,7 +12,7 @@ The RTL is frozen (see the specification's RTL freeze section). Run B-10 (record
 
 Release 1.1 (commit fe9cbf2, run B-11, below) is the same flow built again from a clean checkout on a new machine: every stage, the sign-off run and the own checks gave B-10's figures, and its release run read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 18 minutes). The hand-off views and the integration notes come from release 1.1. Release 1.0 (commit 7ac6403, run B-9) was built with the ECO stage off and lacks the ECO's hold buffer.
 
-`signoff/pending` is empty.
+ECO 1 (Bayer phase, below) is not signed off: run B-12 built release 1.1's database again from a clean checkout, byte for byte, and laid the ECO on it four times, and its sign-off run read `SIGNOFF FAIL rdc_bayer (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, record`. Release 1.1 stays the database to tape out. `signoff/pending` lists each miss of `rdc_bayer` with its figure and cause; `rdc` has none.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Every figure below comes from run B-10, commit 0552541, unless the row names ano
 | Power-virus workload | every macro and gate every cycle | 36,045 of 36,045 cycles for each, 1,088 eight-plane code-blocks | F-6; the same on run B-10's final netlist (`make activity`) |
 | Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500 | B-10 sign-off (goals pass), 0552541 |
 | Utilization | 53% at the first placement | 54% placed, 56% routed | B-10, 0552541 |
-| SLVT share | at most 35% | 0.4% at placement | B-4 |
+| SLVT share | at most 35% | 0.67% of 79,737 cells in the final database (0.4% at placement, B-4) | B-11 final database, `make slvt-check` (now in `make signoff`) |
 | Setup slack, every mode and corner | not negative | +29.6 ps (`func` and `mbist` at SS) | B-10 sign-off, 0552541 |
 | Hold slack, every mode and corner | not negative | +6.6 ps (FF) | B-10 sign-off, 0552541 |
 | Slew and capacitance | Liberty and SDC limits | pass, 19 of 19 | B-10 sign-off, 0552541 |
@@ -48,6 +48,18 @@ Every figure below comes from run B-10, commit 0552541, unless the row names ano
 | ECO stage routes clean | no leftover marker | 0 markers (3, 1 and 0 after its passes 0 to 2); earlier attempts B-3 and B-8 did not converge | B-10, 0552541 |
 
 The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds run B-10's sign-off figures as written by `signoff run --record`.
+
+## ECO 1 (Bayer phase)
+
+ECO 1 lets the channel of a pixel follow the sensor's Bayer phase: bits 2:1 of the control word carry the row and column phase, held in each configuration set (doc/eco_bayer_phase.rst). It is made the way a late change to a signed-off block is made. The frozen RTL, testbench, model, cases and flow stay as they are, and the patches in `eco/bayer_phase/` are applied to a copy under the build folder (`make eco-sources`). The patched RTL is synthesized with the frozen settings, `eco/bayer_phase/netlist_patch.py` finds by simulation which registers change and the few gates that change them (283 gates for 97 changed registers, 63 of them substitution muxes, 4 new scan flops, 21 dead gates swept), and the layout scripts place, route, repair and fill only those on release 1.1's final database (`make eco-gds`). `signoff/rdc_bayer.toml` signs it off with the same limits, a `[frozen]` table against the start database and goals set from the patch's size, and `make signoff-eco` adds the project's own checks on the ECO database and netlist. `make signoff` runs both sign-offs, and `make -j 2 signoff` runs them side by side.
+
+Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`.
+
+| Figure | Goal | Run B-12, fourth ECO layout |
+|---|---|---|
+| Cells added, removed, moved, resized | at most 340, 30, 0, 0 | 287, 21, 0, 0 (goals pass) |
+| Setup, hold | not negative | -84.1 ps (`func` at SS), +7.2 ps (FF) |
+| Route of the changed nets | no violation | 0 after 6 router passes (1,263 after the first), 16.8 minutes on 12 threads; the repair stage 536 to 0 in 4 passes, 16.4 minutes with its extraction |
 
 ## Release 1.1
 
