@@ -53,7 +53,7 @@ The phase is read at input from the set of ``pixel_tag`` and at output from the 
 Netlist change
 ==============
 
-No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` derives one by simulation and ``eco/bayer_phase/eco_place.tcl`` and ``eco_route.tcl`` apply it to the routed database of the frozen flow (``build/rdc/final.odb``):
+No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` derives one by simulation and ``eco/bayer_phase/eco_place.tcl``, ``eco_route.tcl``, ``eco_repair.tcl`` and ``eco_finish.tcl`` apply it, each saving a database, to the routed database of the frozen flow (``build/rdc/final.odb``):
 
 1. The patched RTL is synthesized with the frozen synthesis settings (``build/eco/bayer_phase/synth.v``).
 2. Both netlists are simulated on the same 1,024 random register states, macro outputs and inputs, with scan held off. Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
@@ -61,7 +61,9 @@ No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` der
 4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database and that no substitution changes. A copy that stopped behind a substitution's mux would put its logic in series with the routed logic. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
 5. The old cones of the moved data pins are swept back to the first gate that still has a load.
 6. Each new register becomes a scan flop (``SDFHx1``) at the power-virus register of its set, on its clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
-7. Fill is lifted, and new cells are placed with every start cell locked. Nets that touch a new cell are timed from placement and the rest from the frozen extraction, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental. Lifted fill goes back wherever no new cell covers it, and the gaps get new fill.
+7. Fill is lifted, and new cells are placed with every start cell locked. Nets that touch a new cell are timed from placement and the rest from the frozen extraction, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental.
+8. The routed database is extracted and timed. Where setup or hold misses, only the new cells are sized and buffered, they are placed again with every other cell locked, and their nets are routed again. Otherwise the database passes on unchanged.
+9. Lifted fill goes back wherever no new cell covers it, and the gaps get new fill.
 
 Signatures only find candidates. ``signoff/rdc_bayer.toml`` proves the result: ``equiv`` against the resynthesized netlist, ``rtl`` against the patched sources, and ``frozen`` against the start database, with every other check and the same limits.
 
