@@ -196,9 +196,13 @@ substitution muxes in the VST, and the phase registers in the configuration sets
 Open
 ====
 
-- The 37 wrong register bits: compare the applied substitutions (``eco_pin`` lines and the muxes'
-  inputs as ``nearest_net`` chose them) with the patch's simulation, on the placed database,
-  before any route.
+- The 37 wrong register bits. Run on the placed database of the fourth layout, the patch tool
+  already finds the same 37 registers, so the error lies in the patch, not the route. The tool
+  now applies its own edits to a copy of the routed netlist and simulates it on fresh patterns
+  (commit after 4e896e0): it reports 40 disagreeing registers, while its check of the
+  substitutions on the patterns they were chosen on agrees. A substitution's mux input and
+  condition are matched only where the changed value matters, and on those few patterns unrelated
+  nets pass. ``make eco-patch`` now stops there, before any layout.
 - Setup: put each substitution mux beside its far input's driver, or let the mux take the clip
   select from a buffer, then judge on the extracted route; the placement stage's timing did not
   show any of the four misses.

@@ -16,7 +16,7 @@ import sys
 
 import numpy as np
 
-WORDS = 16
+WORDS = 64
 PREFIX = "eco_bayer"
 
 
@@ -244,6 +244,10 @@ class Sources:
         if key not in self.values:
             self.values[key] = self.random.integers(0, 2 ** 64, size=WORDS, dtype=np.uint64)
         return self.values[key]
+
+
+def popcount(signature):
+    return int(sum(bin(int(word)).count("1") for word in signature))
 
 
 def balanced(signature):
@@ -527,8 +531,9 @@ def main():
                     select = ~condition_value if inverted else condition_value
                     if ((present ^ required) & differs & ~select).any():
                         continue
+                    # A value that matters in few patterns would let an unrelated net pass as Z.
                     taken = differs & select
-                    if not taken.any():
+                    if popcount(taken) < 64:
                         continue
                     if not (((~present) ^ required) & taken).any():
                         choice = (condition, inverted, "invert")
@@ -619,14 +624,29 @@ def main():
                 del substitutions[name]
 
     reconnect = []
-    reconnect = []
     reconnect_pins = []
     cone_sizes = {}
     muxes = {}
     inverses = {}
     load_moves = []
 
-    # muxes first, so that cone copies can stop at their outputs
+    # Cone copies and the muxes' selects stop only at nets that the substitutions leave as they
+    # were. A net behind a substitution's mux no longer carries the value it was matched on. A
+    # copy that stopped there stood in series with the routed adder (-346.7 ps in run B-12's first
+    # ECO layout), and selects taken there gave 37 wrong register bits in its fourth.
+    if substitutions:
+        check_substitutions(substitutions)
+        moved = {net for net, value in last_patched[0].items()
+                 if net in routed_values and not np.array_equal(value, routed_values[net])}
+        for key in list(known):
+            kept = [net for net in known[key] if net not in moved]
+            if kept:
+                known[key] = kept
+            else:
+                del known[key]
+        print(f"netlist patch: {len(moved)} routed nets change value under the substitutions")
+
+    # muxes first, then the cone copies
     for register, name, data, old in changed:
         if old not in substitutions:
             continue
@@ -660,22 +680,6 @@ def main():
             if (load, muxes[key]) not in load_moves:
                 load_moves.append((load, muxes[key]))
         cone_sizes[register] = 0
-
-    # Cone copies stop only at nets that the substitutions leave as they were. A net behind a
-    # substitution's mux no longer carries the value it was matched on, and stopping there put a
-    # copied half of the final adder after the routed half in series (-346.7 ps in run B-12's
-    # first ECO layout).
-    if substitutions:
-        check_substitutions(substitutions)
-        moved = {net for net, value in last_patched[0].items()
-                 if net in routed_values and not np.array_equal(value, routed_values[net])}
-        for key in list(known):
-            kept = [net for net in known[key] if net not in moved]
-            if kept:
-                known[key] = kept
-            else:
-                del known[key]
-        print(f"netlist patch: {len(moved)} routed nets change value under the substitutions")
 
     for register, name, data, old in changed:
         if old in substitutions or old in fixed_by_others:
@@ -713,6 +717,56 @@ def main():
         lines.append(f"eco_pin {{{name}}} {pin} {tcl_list(net)}")
     for (name, pin), net in load_moves:
         lines.append(f"eco_pin {{{name}}} {pin} {tcl_list(net)}")
+    # The edits applied to a copy of the routed netlist, simulated again on fresh patterns: every
+    # register must then take the resynthesized netlist's next state.
+    def first(candidates):
+        return candidates[0]
+
+    patched = Netlist.__new__(Netlist)
+    patched.cells = cells
+    patched.alias = {}
+    patched.ports = routed.ports
+    patched.instances = {name: (master, dict(connections)) for name, (master, connections) in routed.instances.items()}
+    for index, (name, (master, pin, output, inputs, owner)) in enumerate(sorted(copied.items())):
+        connections = {p: first(n) for p, n in inputs.items()}
+        connections[pin] = output[0]
+        patched.instances[f"{PREFIX}_{index}"] = (master, connections)
+    for name, master, data, output in flops:
+        patched.instances[name] = ("SDFHx1_ASAP7_75t_L", {"D": first(data), output[0]: output[1][0], "CLK": "1'b0"})
+    for old, data in reconnect:
+        patched.instances[old][1]["D"] = first(data)
+    for (name, pin), net in load_moves:
+        patched.instances[name][1][pin] = first(net)
+    patched.drivers = {}
+    patched.loads = {}
+    for name, (master, connections) in patched.instances.items():
+        cell = cells.get(master)
+        for pin, net in connections.items():
+            net = net_name(net)
+            if cell and pin in cell["outputs"] or (cell is None and pin_is_macro_output(pin)):
+                patched.drivers[net] = (name, pin)
+            else:
+                patched.loads.setdefault(net, []).append((name, pin))
+    check_sources = Sources(arguments.seed + 1)
+    for port in arguments.hold:
+        check_sources.values["port:" + port] = check_sources.zeros
+    patched_check = patched.simulate(check_sources)
+    synthesized_check = synthesized.simulate(check_sources)
+    wrong = []
+    for register, name in sorted(twins.items()):
+        routed_name = routed_registers.get(register)
+        if routed_name is None:
+            routed_name = next((f for f, *_ in flops if register_name(f) == register), None)
+        if routed_name is None:
+            continue
+        expected = synthesized_check[net_name(synthesized.instances[name][1]["D"])]
+        got = patched_check.get(net_name(patched.instances[routed_name][1]["D"]))
+        if got is None or not np.array_equal(got, expected):
+            wrong.append(register)
+    if wrong:
+        raise SystemExit(f"netlist patch: {len(wrong)} registers disagree once patched: {wrong[:8]}")
+    print(f"netlist patch: the patched netlist agrees on every register, {64 * WORDS} new patterns")
+
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
