@@ -59,7 +59,7 @@ No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` der
 2. Both netlists are simulated on the same 1,024 random register states, macro outputs and inputs, with scan held off. Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
 3. Where a changed register is put right by one routed net taking another value under a condition, the edit is a single mux on that net's loads (``s ? Z : Y``), with the condition taken from the new netlist near the new registers. The whole patched netlist is simulated again, and a substitution that leaves any register wrong is dropped.
 4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database and that no substitution changes. A copy that stopped behind a substitution's mux would put its logic in series with the routed logic. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
-5. The old cones of the moved data pins are swept back to the first gate that still has a load.
+5. The old cones of the moved data pins are swept back to the first gate that still has a load. The tool then applies all its edits to a copy of the routed netlist, simulates it on fresh patterns and stops unless every register takes the resynthesized netlist's next state.
 6. Each new register becomes a scan flop (``SDFHx1``) at the power-virus register of its set, on its clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
 7. Fill is lifted, and new cells are placed with every start cell locked. Nets that touch a new cell are timed from placement and the rest from the frozen extraction, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental.
 8. The routed database is extracted and timed. Where setup or hold misses, only the new cells are sized and buffered, they are placed again with every other cell locked, and their nets are routed again. Otherwise the database passes on unchanged.

@@ -199,7 +199,7 @@ Open
 - The 37 wrong register bits. Run on the placed database of the fourth layout, the patch tool
   already finds the same 37 registers, so the error lies in the patch, not the route. The tool
   now applies its own edits to a copy of the routed netlist and simulates it on fresh patterns
-  (commit after 4e896e0): it reports 40 disagreeing registers, while its check of the
+  (commit bb3348d): it reports 40 disagreeing registers, while its check of the
   substitutions on the patterns they were chosen on agrees. A substitution's mux input and
   condition are matched only where the changed value matters, and on those few patterns unrelated
   nets pass. ``make eco-patch`` now stops there, before any layout.
