@@ -16,7 +16,7 @@ import sys
 
 import numpy as np
 
-WORDS = 64
+WORDS = 256
 PREFIX = "eco_bayer"
 
 
@@ -133,8 +133,10 @@ class Netlist:
         cell = self.cells.get(self.instances[name][0])
         return cell is not None and cell["sequential"] and "D" in self.instances[name][1]
 
-    def simulate(self, sources, overrides=None):
+    def simulate(self, sources, overrides=None, presets=None):
         values = {"1'b1": sources.ones, "1'b0": sources.zeros}
+        if presets:
+            values.update(presets)
         for port, direction in self.ports.items():
             if direction == "input":
                 values[port] = sources.get("port:" + port)
@@ -229,6 +231,25 @@ class Netlist:
         return found
 
 
+def netlist_from(instances, ports, cells):
+    netlist = Netlist.__new__(Netlist)
+    netlist.cells = cells
+    netlist.alias = {}
+    netlist.ports = ports
+    netlist.instances = instances
+    netlist.drivers = {}
+    netlist.loads = {}
+    for name, (master, connections) in instances.items():
+        cell = cells.get(master)
+        for pin, net in connections.items():
+            net = net_name(net)
+            if cell and pin in cell["outputs"] or (cell is None and pin_is_macro_output(pin)):
+                netlist.drivers[net] = (name, pin)
+            else:
+                netlist.loads.setdefault(net, []).append((name, pin))
+    return netlist
+
+
 def pin_is_macro_output(pin):
     return re.match(r"(rd_out|rdata_out)\[", pin) is not None
 
@@ -241,8 +262,18 @@ class Sources:
         self.zeros = np.zeros(WORDS, np.uint64)
 
     def get(self, key):
+        # A third of the words are uniform, a third mostly zeros and a third mostly ones (four
+        # draws ANDed or ORed), for every source alike. Uniform states alone saturate wide
+        # arithmetic: a pixel's clip then gives all its bits one value in nearly every pattern,
+        # and its bits could not be told apart.
         if key not in self.values:
-            self.values[key] = self.random.integers(0, 2 ** 64, size=WORDS, dtype=np.uint64)
+            draws = self.random.integers(0, 2 ** 64, size=(4, WORDS), dtype=np.uint64)
+            value = draws[0].copy()
+            low = np.arange(WORDS) % 3 == 1
+            high = np.arange(WORDS) % 3 == 2
+            value[low] = draws[0][low] & draws[1][low] & draws[2][low] & draws[3][low]
+            value[high] = draws[0][high] | draws[1][high] | draws[2][high] | draws[3][high]
+            self.values[key] = value
         return self.values[key]
 
 
@@ -511,6 +542,36 @@ def main():
                 return pin
         return None
 
+    # endpoints that a routed net reaches through logic
+    changed_olds = {old for *_, old in changed}
+    endpoint_memo = {}
+
+    def endpoints(net):
+        if net in endpoint_memo:
+            return endpoint_memo[net]
+        found = set()
+        seen = {net}
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if routed.ports.get(current) == "output":
+                found.add("port:" + current)
+            for load, pin in routed.loads.get(current, []):
+                master, connections = routed.instances[load]
+                cell = cells.get(master)
+                if cell is None:
+                    found.add(f"macro:{load}")
+                elif cell["sequential"]:
+                    found.add(load if pin == "D" else f"{load}/{pin}")
+                else:
+                    for output_pin in cell["outputs"]:
+                        output = connections.get(output_pin)
+                        if output is not None and net_name(output) not in seen:
+                            seen.add(net_name(output))
+                            queue.append(net_name(output))
+        endpoint_memo[net] = found
+        return found
+
     substitutions = {}
     options = {}
     for register, name, data, old in changed:
@@ -554,11 +615,102 @@ def main():
                 loads = [(load, pin) for load, pin in routed.loads.get(target, [])
                          if cells.get(routed.instances[load][0]) is not None
                          and net_name(routed.instances[load][1][routed_output(load)]) in full_cone(old)]
+                # A mux on loads that also lead to a register, pin or output that does not change
+                # would change that too.
+                if any(not endpoints(net_name(routed.instances[load][1][routed_output(load)])) <= changed_olds
+                       for load, pin in loads):
+                    continue
                 options.setdefault(old, []).append((target, choice, loads))
                 if len(options[old]) == 4:
                     break
         if old in options:
-            substitutions[old] = options[old].pop(0)
+            substitutions[old] = [options[old].pop(0)]
+
+    # a second set of patterns, which no edit is chosen on: each is taken only if it holds there too
+    held_sources = Sources(arguments.seed + 2)
+    for port in arguments.hold:
+        held_sources.values["port:" + port] = held_sources.zeros
+    held = (held_sources, synthesized.simulate(held_sources))
+    held_routed = routed.simulate(held_sources)
+    routed.simulate(sources)
+
+    def pair_holds(data, old, partner, choice):
+        condition, inverted, gate = choice
+        select = ~held[1][condition] if inverted else held[1][condition]
+        for net, net_inverted in gate or ():
+            select = select & (~held_routed[net] if net_inverted else held_routed[net])
+        own = held_routed[net_name(routed.instances[old][1]["D"])]
+        other = held_routed[net_name(routed.instances[partner][1]["D"])]
+        return np.array_equal(held[1][data], (select & other) | (~select & own))
+
+    def pair_candidates(required, differs, local, local_matrix, shallow, shallow_matrix):
+        both = np.concatenate([shallow_matrix, ~shallow_matrix])
+        names = [(n, False) for n in shallow] + [(n, True) for n in shallow]
+        for condition, condition_value in condition_list:
+            for inverted in (False, True):
+                select = ~condition_value if inverted else condition_value
+                if not ((select ^ required) & differs).any():
+                    yield (condition, inverted, None)
+                    continue
+                if (required & ~select).any():
+                    continue
+                care = differs & select
+                for gate_inverted in (False, True):
+                    matrix = ~local_matrix if gate_inverted else local_matrix
+                    for hit in np.flatnonzero(~((matrix ^ required) & care).any(axis=1)):
+                        yield (condition, inverted, ((local[hit], gate_inverted),))
+                # two routed nets of the shallow cone: the first must hold wherever S does
+                covers = np.flatnonzero(~((required & care) & ~both).any(axis=1))
+                for first in covers:
+                    within = care & both[first]
+                    for hit in np.flatnonzero(~((both ^ required) & within).any(axis=1)):
+                        if hit != first:
+                            yield (condition, inverted, (names[first], names[hit]))
+
+    # Rectification by a partner register
+    # Where a register's new next state is, under a select S, the routed next state of another
+    # changed register (a pixel that changes datapaths), the edit is one mux at its D pin,
+    # S ? D(partner) : D(own). S is a net of the new netlist near the new registers, alone or
+    # ANDed with a routed net of the register's fan-in cone. Both D nets keep their drivers, so the
+    # routed logic is unchanged, and S is required only where the two D values differ: there, in
+    # half or more of the patterns, it must be exact.
+    routed_d = {old: routed_values[net_name(routed.instances[old][1]["D"])] for *_, old in changed}
+    pairs_found = 0
+    for register, name, data, old in changed:
+        d_new = new_values[data]
+        d_own = routed_d[old]
+        if np.array_equal(d_new, d_own):
+            continue
+        local = [n for n in sorted(cones[old], key=lambda n: (cones[old][n], n))
+                 if n in routed_values and not n.startswith(("clknet", "clkbuf", "test_"))]
+        local_matrix = np.array([routed_values[n] for n in local])
+        shallow = [n for n in local if cones[old][n] <= 4]
+        shallow_matrix = np.array([routed_values[n] for n in shallow])
+        found = None
+        for partner in sorted(routed_d):
+            if partner == old:
+                continue
+            d_partner = routed_d[partner]
+            differs = d_own ^ d_partner
+            if popcount(differs) < 64 * WORDS // 16 or ((d_new ^ d_own) & ~differs).any():
+                continue
+            required = ~(d_new ^ d_partner) & differs
+            tried = 0
+            for choice in pair_candidates(required, differs, local, local_matrix, shallow, shallow_matrix):
+                tried += 1
+                if pair_holds(data, old, partner, choice):
+                    found = choice
+                    break
+                if tried == 200:
+                    break
+            if found:
+                d_net = net_name(routed.instances[old][1]["D"])
+                partner_net = net_name(routed.instances[partner][1]["D"])
+                substitutions[old] = [(d_net, (found[0], found[1], partner_net, found[2]), [(old, "D")])]
+                options.pop(old, None)
+                pairs_found += 1
+                break
+    print(f"netlist patch: {pairs_found} registers by a partner register")
 
     changed_names = {r for r, *_ in changed}
 
@@ -567,8 +719,10 @@ def main():
         if synthesized.is_register(name):
             twins[synthesized.alias.get(register_name(name), register_name(name))] = name
 
-    def mux_value(target, condition, inverted, other):
+    def mux_value(target, condition, inverted, other, gate=None):
         select = ~new_values[condition] if inverted else new_values[condition]
+        for net, net_inverted in gate or ():
+            select = select & (~routed_values[net] if net_inverted else routed_values[net])
         present = routed_values[target]
         if other == "invert":
             other_value = ~present
@@ -580,22 +734,67 @@ def main():
 
     last_patched = [routed_values]
 
-    def check_substitutions(substitutions, trial_fixed=()):
-        overrides = {}
-        for old, (target, (condition, inverted, other), loads) in substitutions.items():
-            muxed = mux_value(target, condition, inverted, other)
-            for load in loads:
-                overrides[load] = muxed
-        patched_values = routed.simulate(sources, overrides)
+    # The substitutions are checked on the routed netlist with their muxes in place, so that a
+    # mux's other input or a load that another substitution changes takes its changed value.
+    # Each select is the new netlist's net, preset from its simulation.
+    def substituted(substitutions, new_set):
+        instances = {name: (master, dict(connections)) for name, (master, connections) in routed.instances.items()}
+        presets = {}
+        outputs = {}
+        for old, (target, choice, loads) in \
+                [(old, entry) for old, entries in substitutions.items() for entry in entries]:
+            condition, inverted, other = choice[:3]
+            gate = choice[3] if len(choice) > 3 else None
+            key = (target,) + tuple(choice)
+            if key not in outputs:
+                index = len(outputs)
+                select = f"__select_{index}"
+                presets[select] = ~new_set[condition] if inverted else new_set[condition]
+                if gate:
+                    # the select ANDed with routed nets, which the other edits may change
+                    terms = [f"__condition_{index}"]
+                    for number, (net, net_inverted) in enumerate(gate):
+                        if net_inverted:
+                            instances[f"__gate_inverse_{index}_{number}"] = ("INVx1_ASAP7_75t_L",
+                                                                              {"A": net, "Y": f"__gate_inverse_{index}_{number}"})
+                            net = f"__gate_inverse_{index}_{number}"
+                        terms.append(net)
+                    presets[terms[0]] = presets.pop(select)
+                    master = "AND2x2_ASAP7_75t_L" if len(terms) == 2 else "AND3x1_ASAP7_75t_L"
+                    connections = dict(zip("ABC", terms))
+                    connections["Y"] = select
+                    instances[f"__and_{index}"] = (master, connections)
+                output = f"__mux_{index}"
+                if other == "invert":
+                    instances[f"__xor_{index}"] = ("XOR2x2_ASAP7_75t_L", {"A": select, "B": target, "Y": output})
+                else:
+                    source = other
+                    if other.startswith("~"):
+                        source = f"__other_{index}"
+                        instances[f"__other_{index}"] = ("INVx1_ASAP7_75t_L", {"A": other[1:], "Y": source})
+                    instances[f"__inverse_{index}"] = ("INVx1_ASAP7_75t_L", {"A": select, "Y": f"__inverse_{index}"})
+                    instances[f"__ao22_{index}"] = ("AO22x1_ASAP7_75t_L", {"A1": select, "A2": source,
+                                                                          "B1": f"__inverse_{index}", "B2": target,
+                                                                          "Y": output})
+                outputs[key] = output
+            for load, pin in loads:
+                instances[load][1][pin] = outputs[key]
+        return netlist_from(instances, routed.ports, cells), presets
+
+    def check_substitutions(substitutions, trial_fixed=(), patterns=None):
+        pattern_sources, new_set = patterns or (sources, new_values)
+        netlist, presets = substituted(substitutions, new_set)
+        patched_values = netlist.simulate(pattern_sources, presets=presets)
         cone_copied = {old for *_, old in changed if old not in substitutions and old not in trial_fixed}
         failed = []
         for register, name in sorted(routed_registers.items()):
             if name in cone_copied or register not in twins:
                 continue
-            expected = new_values[net_name(synthesized.instances[twins[register]][1]["D"])]
-            if not np.array_equal(patched_values[net_name(routed.instances[name][1]["D"])], expected):
+            expected = new_set[net_name(synthesized.instances[twins[register]][1]["D"])]
+            if not np.array_equal(patched_values[net_name(netlist.instances[name][1]["D"])], expected):
                 failed.append(name)
-        last_patched[0] = patched_values
+        if patterns is None:
+            last_patched[0] = patched_values
         return failed
 
     unmatched = [r for r, n, d, old in changed if old not in substitutions]
@@ -608,10 +807,22 @@ def main():
     while substitutions:
         failed = check_substitutions(substitutions)
         if not failed:
-            break
+            # the same on the held-out patterns
+            failed = check_substitutions(substitutions, patterns=held)
+            if not failed:
+                break
+            print(f"netlist patch: {len(failed)} registers disagree on the second patterns: {failed[:5]}")
+            for name in failed:
+                if name not in substitutions:
+                    raise SystemExit(f"{name} disagrees without a substitution of its own")
+                if options.get(name):
+                    substitutions[name] = [options[name].pop(0)]
+                else:
+                    del substitutions[name]
+            continue
         print(f"netlist patch: {len(failed)} registers disagree with their substitution: {failed[:5]}")
         trial = {old: entry for old, entry in substitutions.items() if old not in failed}
-        if not check_substitutions(trial, failed):
+        if not check_substitutions(trial, failed) and not check_substitutions(trial, failed, held):
             fixed_by_others.extend(failed)
             substitutions = trial
             break
@@ -619,7 +830,7 @@ def main():
             if name not in substitutions:
                 raise SystemExit(f"{name} disagrees without a substitution of its own")
             if options.get(name):
-                substitutions[name] = options[name].pop(0)
+                substitutions[name] = [options[name].pop(0)]
             else:
                 del substitutions[name]
 
@@ -647,11 +858,18 @@ def main():
         print(f"netlist patch: {len(moved)} routed nets change value under the substitutions")
 
     # muxes first, then the cone copies
-    for register, name, data, old in changed:
-        if old not in substitutions:
-            continue
-        target, (condition, inverted, other), loads = substitutions[old]
-        key = (target, condition, inverted, other)
+    gated_selects = {}
+
+    def inverse_of(condition, select, owner):
+        if condition not in inverses:
+            inverses[condition] = new_net()
+            copied[f"select:{condition}"] = ("INVx1_ASAP7_75t_L", "Y", inverses[condition], {"A": select}, owner)
+        return inverses[condition]
+
+    def mux_edit(old, target, choice, loads):
+        condition, inverted, other = choice[:3]
+        gate = choice[3] if len(choice) > 3 else None
+        key = (target,) + tuple(choice)
         if key not in muxes:
             anchor[0] = old
             select = resolve(condition)
@@ -661,12 +879,27 @@ def main():
                 master = "XNOR2x2_ASAP7_75t_L" if inverted else "XOR2x2_ASAP7_75t_L"
                 copied[cell] = (master, "Y", output, {"A": select, "B": [target]}, old)
             else:
-                if condition not in inverses:
-                    inverses[condition] = new_net()
-                    copied[f"select:{condition}"] = ("INVx1_ASAP7_75t_L", "Y", inverses[condition],
-                                                     {"A": select}, old)
-                inverse = inverses[condition]
-                on, off = (inverse, select) if inverted else (select, inverse)
+                if gate:
+                    select_key = f"{condition}:{inverted}:{gate}"
+                    if select_key not in gated_selects:
+                        terms = [inverse_of(condition, select, old) if inverted else select]
+                        for net, net_inverted in gate:
+                            if net_inverted:
+                                if f"gate:{net}" not in copied:
+                                    copied[f"gate:{net}"] = ("INVx1_ASAP7_75t_L", "Y", new_net(), {"A": [net]}, old)
+                                terms.append(copied[f"gate:{net}"][2])
+                            else:
+                                terms.append([net])
+                        on = new_net()
+                        master = "AND2x2_ASAP7_75t_L" if len(terms) == 2 else "AND3x1_ASAP7_75t_L"
+                        copied[f"gated:{select_key}"] = (master, "Y", on, dict(zip("ABC", terms)), old)
+                        off = new_net()
+                        copied[f"gated:{select_key}:inverse"] = ("INVx1_ASAP7_75t_L", "Y", off, {"A": on}, old)
+                        gated_selects[select_key] = (on, off)
+                    on, off = gated_selects[select_key]
+                else:
+                    inverse = inverse_of(condition, select, old)
+                    on, off = (inverse, select) if inverted else (select, inverse)
                 if other.startswith("~"):
                     source = new_net()
                     copied[f"{cell}:other"] = ("INVx1_ASAP7_75t_L", "Y", source, {"A": [other[1:]]}, old)
@@ -675,10 +908,16 @@ def main():
                 copied[cell] = ("AO22x1_ASAP7_75t_L", "Y", output,
                                 {"A1": on, "A2": source, "B1": off, "B2": [target]}, old)
             muxes[key] = output
-            known.setdefault(mux_value(*key).tobytes(), []).insert(0, output[0])
+            known.setdefault(mux_value(target, *choice).tobytes(), []).insert(0, output[0])
         for load in loads:
             if (load, muxes[key]) not in load_moves:
                 load_moves.append((load, muxes[key]))
+
+    for register, name, data, old in changed:
+        if old not in substitutions:
+            continue
+        for target, choice, loads in substitutions[old]:
+            mux_edit(old, target, choice, loads)
         cone_sizes[register] = 0
 
     for register, name, data, old in changed:
@@ -688,6 +927,7 @@ def main():
         anchor[0] = old
         reconnect.append((old, resolve(data)))
         cone_sizes[register] = len(copied) - before
+
     for name, pin, net in pins_changed:
         anchor[0] = name
         reconnect_pins.append((name, pin, resolve(net)))
@@ -764,6 +1004,9 @@ def main():
         if got is None or not np.array_equal(got, expected):
             wrong.append(register)
     if wrong:
+        for register in wrong[:4]:
+            routed_name = routed_registers.get(register)
+            print(f"netlist patch: {register} was edited as {substitutions.get(routed_name, 'a cone copy')}")
         raise SystemExit(f"netlist patch: {len(wrong)} registers disagree once patched: {wrong[:8]}")
     print(f"netlist patch: the patched netlist agrees on every register, {64 * WORDS} new patterns")
 
