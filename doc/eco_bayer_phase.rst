@@ -56,10 +56,10 @@ Netlist change
 No tool computes a functional patch, so ``eco/bayer_phase/netlist_patch.py`` derives one by simulation and ``eco/bayer_phase/eco_place.tcl``, ``eco_route.tcl``, ``eco_repair.tcl`` and ``eco_finish.tcl`` apply it, each saving a database, to the routed database of the frozen flow (``build/rdc/final.odb``):
 
 1. The patched RTL is synthesized with the frozen synthesis settings (``build/eco/bayer_phase/synth.v``).
-2. Both netlists are simulated on the same 1,024 random register states, macro outputs and inputs, with scan held off. Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
-3. Where a changed register is put right by one routed net taking another value under a condition, the edit is a single mux on that net's loads (``s ? Z : Y``), with the condition taken from the new netlist near the new registers. The whole patched netlist is simulated again, and a substitution that leaves any register wrong is dropped.
-4. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database and that no substitution changes. A copy that stopped behind a substitution's mux would put its logic in series with the routed logic. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken.
-5. The old cones of the moved data pins are swept back to the first gate that still has a load. The tool then applies all its edits to a copy of the routed netlist, simulates it on fresh patterns and stops unless every register takes the resynthesized netlist's next state.
+2. Both netlists are simulated on the same 16,384 register states, macro outputs and inputs, with scan held off. A third of the pattern words are uniform, a third lean to zeros and a third to ones (four draws ANDed or ORed), for every source alike: with uniform states alone a pixel's clip saturates in nearly every pattern, its 16 bits then carry one value, and a wrong bit cannot be told from a right one (the cause of the 37 wrong bits of run B-12's fourth layout). Registers that synthesis left unnamed are paired by their next state. A register whose next state differs, or that is new, is changed. Clock gate pins, macro inputs and output ports are compared too.
+3. Where a changed register's new next state is, under a select ``S``, the routed next state of another changed register, the edit is one mux at its D pin, ``S ? D(partner) : D(own)``. This is the pixel swap of the RTL change: a pixel that changes datapath takes the next state that its partner's register computes, and both D nets keep their routed drivers. ``S`` is a net of the new netlist near the new registers, alone or ANDed with one or two routed nets of the register's fan-in cone, and it must be exact wherever the two D values differ. Otherwise, where one routed net taking another value under a condition puts the register right, the edit is a single mux on that net's loads (``s ? Z : Y``).
+4. Each edit is taken only if the routed netlist, simulated with the edits' muxes in place, gives the resynthesized next state of every register on the patterns it was chosen on and on a second, held-out set. An edit that leaves a register wrong is dropped.
+5. Every other changed register takes the fan-in cone of the new netlist, copied back only to nets whose value (or its complement, through an inverter) exists in the database and that no edit changes. Of a signal's buffered copies, the one whose driver lies nearest the new cell is taken. The old cones of moved data pins are swept back to the first gate that still has a load. The tool then applies all its edits to a copy of the routed netlist, simulates it on a third set of patterns and stops unless every register takes the resynthesized netlist's next state. ``make eco-patch`` first runs it with one edit left out, where this check must fail.
 6. Each new register becomes a scan flop (``SDFHx1``) at the power-virus register of its set, on its clock leaf and scan enable, and the four are inserted as one string after the first of those. Four inverting flops keep the chain's polarity.
 7. Fill is lifted, and new cells are placed with every start cell locked. Nets that touch a new cell are timed from placement and the rest from the frozen extraction, and new logic is repaired only where it misses slew, capacitance or timing. Only nets whose pins changed or moved lose their wires, and global and detailed routing are incremental.
 8. The routed database is extracted and timed. Where setup or hold misses, only the new cells are sized and buffered, they are placed again with every other cell locked, and their nets are routed again. Otherwise the database passes on unchanged.
@@ -70,7 +70,7 @@ Signatures only find candidates. ``signoff/rdc_bayer.toml`` proves the result: `
 Targets
 =======
 
-The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_odd``, ``pix_data`` 32, ``skid_data`` 32) and adds the four phase registers. 89 of the changed registers are put right by 63 substitution muxes, and eight take copied cones, so the patch adds 283 gates and 4 flops and sweeps 21 dead gates. The goals of ``signoff/rdc_bayer.toml`` follow from that size:
+The patch of release 1.1's netlist changes 97 registers (``in_x`` 32, ``in_row_odd``, ``pix_data`` 32, ``skid_data`` 32) and adds the four phase registers. The goals below were set from the first patch, which put 89 registers right by 63 substitution muxes and eight by copied cones, adding 283 gates and 4 flops and sweeping 21 dead gates; that patch gave wrong register bits (run B-12). The corrected patch of commit 6cfdc13 puts 96 registers right by a mux at the D pin and copies the cone of ``in_row_odd``: 162 cells and 4 flops, within the same goals, which were not changed. The goals of ``signoff/rdc_bayer.toml`` follow from that size:
 
 .. list-table::
    :header-rows: 1

@@ -122,8 +122,16 @@ Implementation runs
      - 0
      - 0 (ECO router), 0 (sign-off routing check)
      - 11,389 (sign-off cell area, release 1.1: 11,359)
+   * - B-13
+     - release 1.1's database from a clean checkout a third time, byte for byte, signed off with the own checks; ECO 1's netlist patch corrected and laid a fifth time
+     - +29.6 (SS, sign-off, frozen design)
+     - 0.0
+     - +6.6 (sign-off, frozen design)
+     - 0
+     - 0 (ECO router), 0 (sign-off routing check)
+     - 11,359 (sign-off cell area, frozen design)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`.
 
 ``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``.
 

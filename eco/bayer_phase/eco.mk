@@ -46,7 +46,15 @@ $(eval $(call stage_hash,eco_patch,$(FLOW_RUN)/final.v $(ECO_BUILD)/synth.v $(EC
 
 eco-patch: $(ECO_BUILD)/patch.tcl
 
+# The patch tool's own check, that the edited netlist takes every register's new next state, is
+# first seen to fail with one edit left out.
 $(ECO_BUILD)/patch.tcl: $(FLOW_HASH)/eco_patch
+	@mkdir -p $(ECO_BUILD)/logs
+	if $(PYTHON) $(ECO_DIR)/netlist_patch.py $(FLOW_RUN)/final.v $(ECO_BUILD)/synth.v --selftest \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --tcl $@.selftest --summary $(ECO_BUILD)/patch_selftest.json \
+	  > $(ECO_BUILD)/logs/patch_selftest.log 2>&1; then \
+	  echo "netlist_patch.py passed with an edit left out"; exit 1; fi
+	grep 'registers disagree once patched' $(ECO_BUILD)/logs/patch_selftest.log
 	$(PYTHON) $(ECO_DIR)/netlist_patch.py $(FLOW_RUN)/final.v $(ECO_BUILD)/synth.v \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --tcl $@.new --summary $(ECO_BUILD)/patch.json
 	mv $@.new $@

@@ -297,6 +297,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", nargs="*", default=["test_scan_en", "test_mode"])
+    parser.add_argument("--selftest", action="store_true", help="leave one edit out; the own check must fail")
     arguments = parser.parse_args()
 
     cells = liberty_cells(arguments.liberty)
@@ -977,6 +978,11 @@ def main():
         patched.instances[old][1]["D"] = first(data)
     for (name, pin), net in load_moves:
         patched.instances[name][1][pin] = first(net)
+    if arguments.selftest and load_moves:
+        # one edit left out: the check must then fail
+        (name, pin), net = load_moves[0]
+        patched.instances[name][1][pin] = routed.instances[name][1][pin]
+        print(f"netlist patch: self-test, {name}/{pin} left as routed")
     patched.drivers = {}
     patched.loads = {}
     for name, (master, connections) in patched.instances.items():

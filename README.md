@@ -12,7 +12,7 @@ The RTL is frozen (see the specification's RTL freeze section). Run B-10 (record
 
 Release 1.1 (commit fe9cbf2, run B-11, below) is the same flow built again from a clean checkout on a new machine: every stage, the sign-off run and the own checks gave B-10's figures, and its release run read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 18 minutes). The hand-off views and the integration notes come from release 1.1. Release 1.0 (commit 7ac6403, run B-9) was built with the ECO stage off and lacks the ECO's hold buffer.
 
-ECO 1 (Bayer phase, below) is not signed off: run B-12 built release 1.1's database again from a clean checkout, byte for byte, and laid the ECO on it four times, and its sign-off run read `SIGNOFF FAIL rdc_bayer (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, record`. Release 1.1 stays the database to tape out. `signoff/pending` lists each miss of `rdc_bayer` with its figure and cause; `rdc` has none.
+ECO 1 (Bayer phase, below) is not signed off: run B-12 built release 1.1's database again from a clean checkout, byte for byte, and laid the ECO on it four times, and its sign-off run read `SIGNOFF FAIL rdc_bayer (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, record`. Run B-13 built release 1.1's database a third time from a clean checkout (commit 071d009), again byte for byte, and its sign-off run read `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with every own check passing. Release 1.1 stays the database to tape out. `signoff/pending` lists each miss of `rdc_bayer` with its figure and cause; `rdc` has none.
 
 ## Targets and results
 
@@ -51,9 +51,9 @@ The power and IR figures, and the slack of every path through a macro, are estim
 
 ## ECO 1 (Bayer phase)
 
-ECO 1 lets the channel of a pixel follow the sensor's Bayer phase: bits 2:1 of the control word carry the row and column phase, held in each configuration set (doc/eco_bayer_phase.rst). It is made the way a late change to a signed-off block is made. The frozen RTL, testbench, model, cases and flow stay as they are, and the patches in `eco/bayer_phase/` are applied to a copy under the build folder (`make eco-sources`). The patched RTL is synthesized with the frozen settings, `eco/bayer_phase/netlist_patch.py` finds by simulation which registers change and the few gates that change them (283 gates for 97 changed registers, 63 of them substitution muxes, 4 new scan flops, 21 dead gates swept), and the layout scripts place, route, repair and fill only those on release 1.1's final database (`make eco-gds`). `signoff/rdc_bayer.toml` signs it off with the same limits, a `[frozen]` table against the start database and goals set from the patch's size, and `make signoff-eco` adds the project's own checks on the ECO database and netlist. `make signoff` runs both sign-offs, and `make -j 2 signoff` runs them side by side.
+ECO 1 lets the channel of a pixel follow the sensor's Bayer phase: bits 2:1 of the control word carry the row and column phase, held in each configuration set (doc/eco_bayer_phase.rst). It is made the way a late change to a signed-off block is made. The frozen RTL, testbench, model, cases and flow stay as they are, and the patches in `eco/bayer_phase/` are applied to a copy under the build folder (`make eco-sources`). The patched RTL is synthesized with the frozen settings, `eco/bayer_phase/netlist_patch.py` finds by simulation which registers change and the few gates that change them (since commit 6cfdc13: 162 cells for 97 changed registers, 96 of them put right by one mux at the D pin that takes the partner register's next state, and 4 new scan flops; run B-12's patch had 283 gates and gave wrong bits), and the layout scripts place, route, repair and fill only those on release 1.1's final database (`make eco-gds`). `signoff/rdc_bayer.toml` signs it off with the same limits, a `[frozen]` table against the start database and goals set from the patch's size, and `make signoff-eco` adds the project's own checks on the ECO database and netlist. `make signoff` runs both sign-offs, and `make -j 2 signoff` runs them side by side.
 
-Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`.
+Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`. Run B-13 (`runs/b13-eco1-patch.rst`) found why the patch was wrong (its check judged interacting substitutions on stale values, and uniform random states saturate the pixel clip so a pixel's bits could not be told apart) and corrected the tool, whose own check now passes on fresh patterns and fails with one edit left out; the layout and sign-off of that patch are not recorded yet.
 
 | Figure | Goal | Run B-12, fourth ECO layout |
 |---|---|---|
