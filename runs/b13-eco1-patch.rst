@@ -9,9 +9,9 @@ What ran
    sign-off run and the project's own checks on its final database and netlist. 8,331 s.
 2. ``eco/bayer_phase/netlist_patch.py`` reworked (commit 6cfdc13) and run on release 1.1's final
    netlist and the resynthesized patched RTL.
-3. ECO 1 laid a fifth time with the corrected patch (``make eco-gds FLOW_THREADS=12``) on the
-   same start database. Its stages and what they gave are below; where a stage had not ended
-   when this record was written, it says so.
+3. ECO 1 laid a fifth time with the corrected patch (``make eco-gds FLOW_THREADS=12``, commit
+   6cfdc13) on release 1.1's final database (the copy that run B-11 built, byte-identical to this
+   run's), then a partial sign-off run of it.
 
 Frozen design
 -------------
@@ -72,8 +72,8 @@ is the new netlist's phase term ANDed with one or two routed enable nets. Result
 
 With one edit left out (``--selftest``) the tool's own check fails, as ``make eco-patch``
 requires before it writes the patch: ``1 registers disagree once patched``. Simulation only finds
-candidates; the proof is the sign-off run's ``equiv`` and ``rtl`` checks, which had not run on
-this patch when this record was written.
+candidates; the proof is the sign-off run's ``equiv`` check, which passed on the fifth layout
+(closing section), and ``rtl``, which was not run.
 
 Fifth ECO layout
 ----------------
@@ -81,11 +81,31 @@ Fifth ECO layout
 - Placement stage: 198.6 s on 4 threads; 166 new cells placed with no displacement; 0 pins over
   slew or capacitance; timing estimate with the new nets from placement: setup +29.6 ps, hold
   +8.1 ps at SS; wires removed from 154 of 320 changed nets.
-- Detailed route, repair, finish, GDS and sign-off: see the closing section.
+- Route stage: detailed route of the changed nets on 12 threads, 1,251 s, router violations 879,
+  141, 97, 0 after its passes.
+- Repair stage (extraction of the routed database, 124 s): setup +29.4 ps at SS, hold +6.6 ps at
+  FF (+8.4 ps at SS), 0 pins over slew, 0 over capacitance, so nothing was repaired and the
+  database passed on unchanged. Run B-12's fourth layout read -84.1 ps and 417 ps slew here.
+- Finishing stage 139 s, then the GDS. The new and removed cells give the ``[frozen]`` exception
+  list that ``make eco-except`` wrote again: 7 removed gates (the old cone of ``in_row_odd``) and
+  the four phase flops, against 21 and 4 for run B-12's patch.
+- Picture: ``b13-eco-units.png``, units coloured, the ECO cells in black and drawn enlarged.
+
+.. image:: b13-eco-units.png
 
 Closing
 -------
 
-The detailed route of the fifth layout was running when this record was written; its figures,
-the ECO sign-off run and the release runs are not part of this record. ``signoff/pending`` keeps
-the rows of ``rdc_bayer`` with run B-12's figures and the causes found here.
+``signoff run signoff/rdc_bayer.toml -j 6 --only lock,equiv,frozen,goals --out
+build/signoff/rdc_bayer_equiv`` on the fifth layout: ``equiv`` passes its six items (the ECO
+netlist against the resynthesized patched RTL, with test_scan_en and test_mode at 0), and its one
+failed item was the pending row ``rdc_bayer:equiv``, which nothing fails under any more and which
+is removed. ``frozen`` passes its 7 items (7 removed cells and 4 added flops excepted). The goals'
+figures: cells added 166, removed 7, moved 0, resized 0, nets rerouted 381, against at most 340,
+30, 0, 0 and 600; ``goals`` itself read ERROR under ``--only``, since the figures of the checks
+left out (stripe cycles, die area and aspect) were not measured. The verdict line of that partial
+run was ``SIGNOFF FAIL rdc_bayer (not signed off): 2 passed; failed: equiv, goals``.
+
+The whole sign-off run of ``signoff/rdc_bayer.toml``, the own checks on the ECO database and
+netlist, and the release runs were not made in this run. ``signoff/pending`` keeps the rows of
+``rdc_bayer`` open with the figures above.

@@ -53,13 +53,13 @@ The power and IR figures, and the slack of every path through a macro, are estim
 
 ECO 1 lets the channel of a pixel follow the sensor's Bayer phase: bits 2:1 of the control word carry the row and column phase, held in each configuration set (doc/eco_bayer_phase.rst). It is made the way a late change to a signed-off block is made. The frozen RTL, testbench, model, cases and flow stay as they are, and the patches in `eco/bayer_phase/` are applied to a copy under the build folder (`make eco-sources`). The patched RTL is synthesized with the frozen settings, `eco/bayer_phase/netlist_patch.py` finds by simulation which registers change and the few gates that change them (since commit 6cfdc13: 162 cells for 97 changed registers, 96 of them put right by one mux at the D pin that takes the partner register's next state, and 4 new scan flops; run B-12's patch had 283 gates and gave wrong bits), and the layout scripts place, route, repair and fill only those on release 1.1's final database (`make eco-gds`). `signoff/rdc_bayer.toml` signs it off with the same limits, a `[frozen]` table against the start database and goals set from the patch's size, and `make signoff-eco` adds the project's own checks on the ECO database and netlist. `make signoff` runs both sign-offs, and `make -j 2 signoff` runs them side by side.
 
-Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`. Run B-13 (`runs/b13-eco1-patch.rst`) found why the patch was wrong (its check judged interacting substitutions on stale values, and uniform random states saturate the pixel clip so a pixel's bits could not be told apart) and corrected the tool, whose own check now passes on fresh patterns and fails with one edit left out; the layout and sign-off of that patch are not recorded yet.
+Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`. Run B-13 (`runs/b13-eco1-patch.rst`) found why the patch was wrong (its check judged interacting substitutions on stale values, and uniform random states saturate the pixel clip so a pixel's bits could not be told apart) and corrected the tool, whose own check now passes on fresh patterns and fails with one edit left out; its fifth layout routes clean with +29.4 ps setup at SS and +6.6 ps hold at FF and no slew or capacitance miss in the repair stage's extraction, adds 166 cells, removes 7, moves and resizes none and reroutes 381 nets, and passes `equiv` and `frozen` in a partial sign-off run. The whole sign-off, the own checks on it and the release runs were not made, so ECO 1 is still not signed off.
 
-| Figure | Goal | Run B-12, fourth ECO layout |
-|---|---|---|
-| Cells added, removed, moved, resized | at most 340, 30, 0, 0 | 287, 21, 0, 0 (goals pass) |
-| Setup, hold | not negative | -84.1 ps (`func` at SS), +7.2 ps (FF) |
-| Route of the changed nets | no violation | 0 after 6 router passes (1,263 after the first), 16.8 minutes on 12 threads; the repair stage 536 to 0 in 4 passes, 16.4 minutes with its extraction |
+| Figure | Goal | Run B-12, fourth ECO layout | Run B-13, fifth ECO layout |
+|---|---|---|---|
+| Cells added, removed, moved, resized | at most 340, 30, 0, 0 | 287, 21, 0, 0 (goals pass) | 166, 7, 0, 0 (381 nets rerouted, at most 600) |
+| Setup, hold | not negative | -84.1 ps (`func` at SS), +7.2 ps (FF) | +29.4 ps (SS), +6.6 ps (FF), repair stage's extraction, not the sign-off run |
+| Route of the changed nets | no violation | 0 after 6 router passes (1,263 after the first), 16.8 minutes on 12 threads; the repair stage 536 to 0 in 4 passes, 16.4 minutes with its extraction | 0 after 4 router passes (879 after the first), 20.8 minutes on 12 threads; nothing to repair |
 
 ## Release 1.1
 
