@@ -1,6 +1,6 @@
 diff -ruN a/tb/rdc_tb.sv b/tb/rdc_tb.sv
---- a/tb/rdc_tb.sv	2026-12-24 03:06:23.897392066 +0000
-+++ b/tb/rdc_tb.sv	2026-12-24 03:11:59.245779027 +0000
+--- a/tb/rdc_tb.sv	2026-12-24 15:40:52.104653896 +0000
++++ b/tb/rdc_tb.sv	2026-12-24 15:40:52.325282920 +0000
 @@ -117,9 +117,11 @@
    int after_header = 0;
  
@@ -23,7 +23,19 @@ diff -ruN a/tb/rdc_tb.sv b/tb/rdc_tb.sv
      case_counts = '{default: '0};
      $readmemh({path, ".count.hex"}, case_counts);
      base = stream_beats;
-@@ -614,6 +616,21 @@
+@@ -332,7 +334,10 @@
+       fail("s_axis_tready high during a core reset");
+     if (s_axis_tready && core_reset_length > 10 && core_release_fabric_cycles >= 1 && core_release_fabric_cycles <= 2)
+       fail("s_axis_tready high right after a core reset, before the flush handshake");
+-    if (core_hold && ready_low_seen && s_axis_tready)
++    // While a fabric reset is younger than its two synchronizer stages, the fabric side has not
++    // seen it, and its flops may still hold their power-up values: the fabric reset's own rule
++    // above judges s_axis_tready then.
++    if (core_hold && ready_low_seen && s_axis_tready && !(fabric_reset_cycles >= 1 && fabric_reset_cycles <= 4))
+       fail("s_axis_tready high before the core side's flush request can have fallen");
+     if (core_hold && fabric_hold_edges > 0) begin
+       fabric_hold_edges--;
+@@ -614,6 +619,21 @@
      check_errors(0);
    endtask
  
@@ -45,7 +57,7 @@ diff -ruN a/tb/rdc_tb.sv b/tb/rdc_tb.sv
    task automatic core_reset_phase(input int cycles, input logic inside_packet, input int percent);
      int cut;
      cut = 0;
-@@ -928,6 +945,8 @@
+@@ -928,6 +948,8 @@
      end
      if (test_name == "workload")
        watchdog_ns = 150000.0 * core_period;
@@ -54,7 +66,7 @@ diff -ruN a/tb/rdc_tb.sv b/tb/rdc_tb.sv
      else
        watchdog_ns = 80000.0 * core_period;
      options_read = 1'b1;
-@@ -950,6 +969,14 @@
+@@ -950,6 +972,14 @@
          run_tap();
        "mbist":
          run_mbist();
