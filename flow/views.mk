@@ -12,9 +12,20 @@ VIEWS := $(VIEWS_OUT)/rdc.lef $(VIEWS_OUT)/rdc.v $(VIEWS_OUT)/rdc.gds \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/rdc_$(corner).lib $(VIEWS_OUT)/rdc_$(corner).spef) \
   $(VIEWS_MODES:%=$(VIEWS_OUT)/rdc_%.sdc)
 
-.PHONY: views
+.PHONY: views views-eco
 
 views: $(VIEWS)
+
+# From the frozen flow's files, make views also writes those of ECO 1's database into
+# $(VIEWS_OUT)/eco, building the ECO first where it is out of date.
+ECO_VIEWS_SOURCE := build/eco/bayer_phase
+
+ifeq ($(VIEWS_SOURCE),$(FLOW_RUN))
+views: views-eco
+endif
+
+views-eco: $(ECO_VIEWS_SOURCE)/final.gds
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT)/eco
 
 # The OpenROAD runs rerun when the content of their inputs changes, as the flow's stages do, with
 # their digests kept beside the views. The copies follow file dates.
