@@ -14,3 +14,18 @@ rdc,setup_slack_ns,0.029593
 rdc,synth_cells,75086
 rdc,timed_endpoints,72500
 rdc,wire_length_um,606155
+rdc_bayer,bench_stripe_cycles,1137
+rdc_bayer,cell_area_um2,11378.3
+rdc_bayer,core_area_um2,27629.1
+rdc_bayer,die_area_um2,29115.1
+rdc_bayer,die_aspect,1.5
+rdc_bayer,excepted_endpoints,210
+rdc_bayer,exceptions,41
+rdc_bayer,hold_slack_ns,0.006629
+rdc_bayer,max_delays_ns,1
+rdc_bayer,period_ns,1
+rdc_bayer,power_mw,55.2916
+rdc_bayer,setup_slack_ns,0.02941
+rdc_bayer,synth_cells,75193
+rdc_bayer,timed_endpoints,72524
+rdc_bayer,wire_length_um,609203
