@@ -37,7 +37,7 @@ The patches in ``eco/bayer_phase/`` are applied by ``make eco-sources`` to a cop
    * - ``2-model.patch``
      - phase in the reference model and its tests
    * - ``3-bench.patch``
-     - testbench reads the patched cases and runs the phase cases
+     - testbench reads the patched cases and runs the phase cases; its rule that ``s_axis_tready`` stays low until the core side's flush request has fallen leaves the first four fabric cycles of a fabric reset to that reset's own rule, since from a random power-up state the fabric side cannot have seen the reset through its two synchronizer stages yet (run B-14)
    * - ``4-cases.patch``
      - cases written by the patched model
 

@@ -4,12 +4,12 @@ Integration notes
 
 Leverkusen-RDC is delivered to the camera SoC as one hard block, ``rdc``, a rectangle of 208.98 x 139.32 um in ASAP7. Its signals route on M1 to M7, and M8 and M9 carry only its own power grid, which the SoC feeds from 12 bumps on M9. Its pixel port on the east edge faces the ISP front end. What the ports do is specified in the Interface manual. This manual gives what the SoC needs to place, clock, reset, test and power the block.
 
-The figures here come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine"), whose sign-off run and release run passed every check. What is still open is listed under Known limits.
+The block to tape out is release 1.2 (commit 05ccef6, run B-14, run record "B-14: ECO 1 signed off, release 1.2"), which is release 1.1 with ECO 1 (Bayer phase) made on its routed database; section ECO 1 gives everything that differs between the two. The figures here come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine") unless they name run B-14, and the pin and scan chain tables are release 1.2's. The sign-off runs and release runs of both passed every check. What is still open is listed under Known limits.
 
 Views
 =====
 
-``make views`` writes the views into ``build/views/`` from the final files of the flow (``build/rdc/final.odb``, ``final.v`` and ``final.gds``). ``VIEWS_SOURCE=DIR`` takes them from a saved copy of a run instead, and ``VIEWS_OUT=DIR`` moves the output.
+``make views`` writes the views into ``build/views/`` from the final files of the flow (``build/rdc/final.odb``, ``final.v`` and ``final.gds``), and those of ECO 1's database, release 1.2, into ``build/views/eco/`` from ``build/eco/bayer_phase/`` (section ECO 1 below). ``VIEWS_SOURCE=DIR`` takes them from a saved copy of a run instead, and ``VIEWS_OUT=DIR`` moves the output.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +203,11 @@ Scan test
 
 To enter scan shift, the SoC's clock controller stops ``clk_core`` and ``clk_fabric``, the SoC sets ``test_mode`` and ``test_scan_en`` to 1 with both functional resets high, and the controller then drives both clock ports from the 100 MHz test clock. ``test_scan_en`` is also the test enable of every clock gate. ``test_so`` is gated by ``test_mode`` and stays low in the other modes. Capture cycles between shifts are not a signed-off mode of their own. To leave, the clocks are stopped again, ``test_scan_en`` and ``test_mode`` return to 0, and the power-up reset sequence follows, because every flop then holds scan data.
 
-Every flop of the core and fabric domains is on one of eight chains, which never mix the two clocks. Each scan flop passes its inverted output to the next, so a chain of odd length delivers its scan-in data inverted. ``make scan-shift`` shifted a pattern through every chain of the final netlist of run B-11 with no mismatch.
+Every flop of the core and fabric domains is on one of eight chains, which never mix the two clocks. Each scan flop passes its inverted output to the next, so a chain of odd length delivers its scan-in data inverted. ``make scan-shift`` shifted a pattern through every chain of the final netlist of run B-11, and of run B-14's ECO netlist, with no mismatch.
 
 .. include:: integration_chains.rst
 
-In run B-11 the longest chain takes 1,630 shift cycles, 16.3 us at 100 MHz.
+The table is release 1.2's (run B-14, ECO database): its longest chain, chain 4, takes 1,634 shift cycles, 16.34 us at 100 MHz. In release 1.1 (run B-11) chain 4 had 1,630 flops and the chains 11,578 in all.
 
 Memory BIST
 -----------
@@ -323,23 +323,21 @@ The block's share of the static drop is the specification's limit: 3% per rail a
 
 The worst drop of VDD lies at the west edge at the FIFO macro, and that of VSS at the register tree's clock buffer ``clkbuf_2_3__f_clk_core_regs`` (111.5, 98.8 um), on the spine. The maps and a note on each hot spot are in the run record "Static IR drop, run B-10"; run B-11 drew the same maps, byte for byte, and the same notes.
 
-ECO 1 (Bayer phase), not yet released
-=====================================
+ECO 1 (Bayer phase), release 1.2
+================================
 
-ECO 1 adds the Bayer phase to the configuration and is made by script on release 1.1's routed database (``build/eco/bayer_phase/``, ``signoff/rdc_bayer.toml``). Run B-12's fourth layout of it is not signed off: its netlist differs from the patched design on 37 output register bits and misses setup by 84.1 ps, so it is not delivered. Release 1.1 stays the database to tape out, and every figure in this manual is release 1.1's.
+ECO 1 adds the Bayer phase to the configuration and is made by script on release 1.1's routed database (``build/eco/bayer_phase/``, ``signoff/rdc_bayer.toml``). Release 1.2 is that ECO database, built and signed off by run B-14 (run record "B-14: ECO 1 signed off, release 1.2"). The sections above give release 1.1's figures where release 1.2 has the same; what differs for integration is this:
 
-When ECO 1 is released, integration will see these changes, and no others:
+- Configuration section 3, word 0, bit 1 is the column phase and bit 2 the row phase of the Bayer pattern, held in each configuration set like every other field (the specification's sections Configuration payload and Inverse VST and output). A stream that leaves both bits at 0 gives release 1.1's pixels bit for bit, and release 1.1 ignores the two bits, so one stream serves both.
+- Chain 4 gains the four phase registers after ``u_config.virus_set[0]`` and grows from 1,630 to 1,634 flops, so the longest chain takes 1,634 shift cycles, 16.34 us at 100 MHz. The chains' ends, clocks and polarity stay as they are (section Scan test, whose table is release 1.2's).
+- The timing views are written from the ECO database into ``build/views/eco/``, by ``make views`` beside release 1.1's, one OpenROAD run for each corner. Against release 1.1's views of the same corner, 28 of the 334 arcs at SS change by more than 2 ps, 14 at TT and 5 at FF. The one that matters is the setup constraint of ``pix_ready``, which now reaches the output stage's new selects: 137.5 ps (rise) and 117.8 ps (fall) at SS, against 62.8 and 45.6 ps in release 1.1; 73.3 and 64.8 ps at TT; 41.0 and 36.3 ps at FF. Clock-to-output of ``pix_valid`` and ``pix_data`` is up to 5.2 ps later at SS. The clock latencies of every corner are those of release 1.1 to 0.01 ps, and the abstract is the same file.
 
-- Configuration section 3, word 0, bit 1 is the column phase and bit 2 the row phase of the Bayer pattern, held in each configuration set like every other field (the specification's sections Configuration payload and Inverse VST and output). A stream that leaves both bits at 0 gives release 1.1's pixels bit for bit, and release 1.1 ignores the two bits.
-- Chain 4 gains the four phase registers after ``u_config.virus_set[0]`` and grows from 1,630 to 1,634 flops (run B-12), so the longest chain takes 1,634 shift cycles. The chains' ends and polarity stay as they are.
-- The timing views are written again from the ECO database (``make views VIEWS_SOURCE=build/eco/bayer_phase VIEWS_OUT=build/views/eco``).
-
-The ports, pins and their order, the outline, the macros and their places, the power grid and bump map, the clock tree, the resets, the modes and the test pins stay as they are, and the ``frozen`` check of run B-12 passed on each of them.
+The ports, pins and their order, the outline, the macros and their places, the power grid and bump map, the clock tree, the resets, the modes and the test pins stay as they are, and the ``frozen`` check of run B-14 passed on each of them. The abstract (LEF) of release 1.2 is byte for byte release 1.1's. The power at the power-virus workload (55.3 mW at SS) and the static IR drop at 1.25 times it (VDD 1.36%, VSS 1.27%, with the same worst pins) are release 1.1's at that precision (run B-14).
 
 Known limits
 ============
 
-Run B-11 went from a clean checkout to SIGNOFF PASS, and its release run passed too. Its views carry no timing, slew or layout miss, and the project's own clock check passes every item (insertion 280.5 ps and skew 67.3 ps at SS, every trunk at 148.0 ps or less). Its ECO stage added one hold buffer on ``test_si[7]`` and routed it and the detailed router's last leftover clock net, and the ECO router's own report holds no marker. Release 1.0 (run B-9, commit 7ac6403) was built with the ECO stage off and lacks that buffer; its views are replaced by those of release 1.1.
+Run B-14 went from a clean checkout to SIGNOFF PASS for both the frozen database and the ECO database, and both release runs passed. Run B-11 went from a clean checkout to SIGNOFF PASS, and its release run passed too. Its views carry no timing, slew or layout miss, and the project's own clock check passes every item (insertion 280.5 ps and skew 67.3 ps at SS, every trunk at 148.0 ps or less). Its ECO stage added one hold buffer on ``test_si[7]`` and routed it and the detailed router's last leftover clock net, and the ECO router's own report holds no marker. Release 1.0 (run B-9, commit 7ac6403) was built with the ECO stage off and lacks that buffer; its views are replaced by those of release 1.1.
 
 The other limits stand whatever the run:
 

@@ -130,10 +130,18 @@ Implementation runs
      - 0
      - 0 (ECO router), 0 (sign-off routing check)
      - 11,359 (sign-off cell area, frozen design)
+   * - B-14
+     - ``make signoff`` from a clean checkout: release 1.1's database a fourth time, byte for byte, and ECO 1 on it, byte for byte run B-13's fifth layout; both signed off with the own checks, both release runs pass; release 1.2
+     - +29.4 (SS, sign-off, ECO database)
+     - 0.0
+     - +6.6 (sign-off, ECO database)
+     - 0
+     - 0 (sign-off routing check)
+     - 11,378 (sign-off cell area, ECO database)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`.
 
-``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``.
+``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``, and those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``.
 
 Verification runs
 =================

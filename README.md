@@ -10,9 +10,9 @@ The final layout of run B-10, cells coloured by unit: the four lanes west of and
 
 The RTL is frozen (see the specification's RTL freeze section). Run B-10 (record in `runs/b10-eco.rst`) ran `make signoff` on a clean checkout of commit 0552541 with an empty build folder, from synthesis through the ECO stage to GDS, and ended with `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and exit status 0: setup and hold in every mode and corner, slew and capacitance, clock slew, routing and DRC, LVS, equivalence, gate-level simulation, IR drop and power all pass, and so do the project's own checks on the final database and netlist (clock check, scan shift, four-state check, gate-level `tap` and `mbist`, power-virus activity count, IR maps). The ECO stage, now in `make signoff`'s default path, added one hold buffer and routed it and the router's last leftover clock net clean: the ECO router's own report holds no marker.
 
-Release 1.1 (commit fe9cbf2, run B-11, below) is the same flow built again from a clean checkout on a new machine: every stage, the sign-off run and the own checks gave B-10's figures, and its release run read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 18 minutes). The hand-off views and the integration notes come from release 1.1. Release 1.0 (commit 7ac6403, run B-9) was built with the ECO stage off and lacks the ECO's hold buffer.
+Release 1.1 (commit fe9cbf2, run B-11, below) is the same flow built again from a clean checkout on a new machine: every stage, the sign-off run and the own checks gave B-10's figures, and its release run read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 18 minutes). Release 1.1's hand-off views stay in `build/views/`; the integration notes now describe release 1.2 (below). Release 1.0 (commit 7ac6403, run B-9) was built with the ECO stage off and lacks the ECO's hold buffer.
 
-ECO 1 (Bayer phase, below) is not signed off: run B-12 built release 1.1's database again from a clean checkout, byte for byte, and laid the ECO on it four times, and its sign-off run read `SIGNOFF FAIL rdc_bayer (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, record`. Run B-13 built release 1.1's database a third time from a clean checkout (commit 071d009), again byte for byte, and its sign-off run read `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with every own check passing. Release 1.1 stays the database to tape out. `signoff/pending` lists each miss of `rdc_bayer` with its figure and cause; `rdc` has none.
+Release 1.2 (run B-14, below) is ECO 1 (Bayer phase), made by script on release 1.1's routed database, and its database is the one to tape out. Run B-14 ran `make signoff` on a clean checkout of commit ed01b38 with an empty build folder: the frozen database came out byte for byte release 1.1's for the fourth time and read `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the ECO database came out byte for byte run B-13's fifth ECO layout and read `SIGNOFF PASS rdc_bayer: 30 passed; not applicable: antenna, rebuilt, levels, record`, and the project's own checks passed on both final databases and netlists. Both release runs passed (`SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS rdc_bayer: 31 passed; not applicable: antenna, rebuilt, levels`). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -53,13 +53,42 @@ The power and IR figures, and the slack of every path through a macro, are estim
 
 ECO 1 lets the channel of a pixel follow the sensor's Bayer phase: bits 2:1 of the control word carry the row and column phase, held in each configuration set (doc/eco_bayer_phase.rst). It is made the way a late change to a signed-off block is made. The frozen RTL, testbench, model, cases and flow stay as they are, and the patches in `eco/bayer_phase/` are applied to a copy under the build folder (`make eco-sources`). The patched RTL is synthesized with the frozen settings, `eco/bayer_phase/netlist_patch.py` finds by simulation which registers change and the few gates that change them (since commit 6cfdc13: 162 cells for 97 changed registers, 96 of them put right by one mux at the D pin that takes the partner register's next state, and 4 new scan flops; run B-12's patch had 283 gates and gave wrong bits), and the layout scripts place, route, repair and fill only those on release 1.1's final database (`make eco-gds`). `signoff/rdc_bayer.toml` signs it off with the same limits, a `[frozen]` table against the start database and goals set from the patch's size, and `make signoff-eco` adds the project's own checks on the ECO database and netlist. `make signoff` runs both sign-offs, and `make -j 2 signoff` runs them side by side.
 
-Run B-12 (record in `runs/b12-eco1.rst`) is the state of ECO 1. Its bench, coverage, mutants and the six faults of the phase bits and the channel select pass on the patched RTL, and its layout keeps ports, pins, outline, placement and clock tree (`frozen` passes), routes clean and passes DRC, LVS and IR drop. Its netlist differs from the patched design on 37 `pix_data` and `skid_data` bits, its setup misses by 84.1 ps at SS, and the substitution muxes' select nets break the slew limit; all three are open, with their causes, in `signoff/pending`. Run B-13 (`runs/b13-eco1-patch.rst`) found why the patch was wrong (its check judged interacting substitutions on stale values, and uniform random states saturate the pixel clip so a pixel's bits could not be told apart) and corrected the tool, whose own check now passes on fresh patterns and fails with one edit left out; its fifth layout routes clean with +29.4 ps setup at SS and +6.6 ps hold at FF and no slew or capacitance miss in the repair stage's extraction, adds 166 cells, removes 7, moves and resizes none and reroutes 381 nets, and passes `equiv` and `frozen` in a partial sign-off run. The whole sign-off, the own checks on it and the release runs were not made, so ECO 1 is still not signed off.
+Run B-14 (record in `runs/b14-eco1-release.rst`) signed ECO 1 off. Its layout is the fifth one, made by run B-13 (`runs/b13-eco1-patch.rst`) after the patch tool was corrected; runs B-12 (`runs/b12-eco1.rst`) and B-13 record the four earlier layouts and why they were wrong. One fault of the ECO's bench came out in B-14: from a random power-up state the resynthesized netlist raised `s_axis_tready` in the first fabric cycles of the power-up reset, which the fabric side cannot yet have seen through its two synchronizer stages, and the bench's rule for the core side's flush request failed there; the ECO's bench patch now leaves those cycles to the fabric reset's own rule (commit ed01b38). The frozen bench has the same rule and stays as it is; its gate-level runs of release 1.1 pass from every start that sign-off uses, and no other start was tried.
 
-| Figure | Goal | Run B-12, fourth ECO layout | Run B-13, fifth ECO layout |
+| Figure | Goal or limit | Release 1.1 (run B-11) | ECO 1, release 1.2 (run B-14) |
 |---|---|---|---|
-| Cells added, removed, moved, resized | at most 340, 30, 0, 0 | 287, 21, 0, 0 (goals pass) | 166, 7, 0, 0 (381 nets rerouted, at most 600) |
-| Setup, hold | not negative | -84.1 ps (`func` at SS), +7.2 ps (FF) | +29.4 ps (SS), +6.6 ps (FF), repair stage's extraction, not the sign-off run |
-| Route of the changed nets | no violation | 0 after 6 router passes (1,263 after the first), 16.8 minutes on 12 threads; the repair stage 536 to 0 in 4 passes, 16.4 minutes with its extraction | 0 after 4 router passes (879 after the first), 20.8 minutes on 12 threads; nothing to repair |
+| Registers changed, added | reported | - | 97 changed (`in_x` 32, `in_row_odd`, `pix_data` 32, `skid_data` 32), 4 phase flops added |
+| Cells added, removed, moved, resized | at most 340, 30, 0, 0 | - | 166, 7, 0, 0 (goals pass) |
+| Nets rerouted | at most 600 | - | 381 |
+| Setup slack, every mode and corner | not negative | +29.6 ps (SS) | +29.4 ps (`func` and `mbist` at SS) |
+| Hold slack, every mode and corner | not negative | +6.6 ps (FF) | +6.6 ps (FF) |
+| Bench runs on the RTL and on both netlists | all pass | 17 of 17, gatesim 24 of 24 | 17 of 17, gatesim 24 of 24; faults 6 of 6 caught |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.2% lines, 96.4% branches; 29 of 30, 19 of 20 | 99.4% lines, 96.7% branches; 29 of 30, 20 of 20 (the survivor holds a lane's clock gate open, which no output shows) |
+| Equivalence with the RTL (`rtl`) and with its synthesis (`equiv`) | proved | pass | pass, 6 of 6 items each |
+| `frozen`: ports, pins, pin order, outline, placement, clock tree | kept | - | 7 of 7 items (7 removed gates and 4 added flops excepted) |
+| Cells, cell area | reported | 79,737, 11,359 um2 | 79,896, 11,378 um2 |
+| SLVT share, final database | at most 35% | 0.67% of 79,737 cells | 0.67% of 79,896 cells |
+| Power, power-virus workload | reported | 55.3 mW at SS | 55.3 mW at SS |
+| Static IR drop at 1.25 times power-virus power | at most 3% per rail | VDD 1.36%, VSS 1.27% | VDD 1.36%, VSS 1.27% |
+| Clock slew, port skew | 60 ps, 50 ps | 51.1 ps, 20.3 ps | 51.1 ps, 20.2 ps |
+| Core insertion delay and skew (own clock check) | 350 ps, 80 ps | 280.5 ps and 67.3 ps SS | 280.5 ps and 67.3 ps SS |
+| Scan shift, final netlist | all chains | 8 chains, 11,578 flops | 8 chains, 11,582 flops (chain 4: 1,634) |
+| Four-state check, `tap` and `mbist`, activity | pass | pass | pass: 3,382 cycles, 12 of 12 runs, lanes busy 34,335 to 34,413 of 36,045 cycles |
+| ECO layout: placement, detailed route, repair, finish | - | - | placement 250 s (B-13: 199 s), detailed route of the changed nets 1,416 s on 12 threads (B-13: 1,251 s), repair stage 147 s with nothing to repair, finishing stage 161 s |
+
+Every figure of the last column comes from the sign-off run of run B-14's clean checkout (step 4 of its record), whose ECO database is byte for byte the fifth layout that run B-13 made and that step 3 signed off with the same figures and from the project's own checks in the same `make signoff-eco`; the layout stage times from run B-14's clean checkout, with B-13's times in brackets; the machine was shared with other runs.
+
+## Release 1.2
+
+Release 1.2 is commit 05ccef6: release 1.1's database with ECO 1 made on it, and its ECO database (`build/eco/bayer_phase/final.odb`, `final.gds`, `final.v`) is the one to tape out. Run B-14 built it from a clean checkout of commit ed01b38 with an empty build folder; the release commit differs from it only in `flow/views.mk` (`make views` writes the ECO's views too) and in the `rdc_bayer` rows of `runs/signoff.csv`, which that build's `--record` wrote with the same values:
+
+    make signoff FLOW_THREADS=12 JOBS=6 SIGNOFF_ARGS=--record IR_RUN=B-14 ECO_IR_RUN=B-14
+    signoff run signoff/rdc.toml --release -j 6 --out build/signoff/release
+    signoff run signoff/rdc_bayer.toml --release -j 6 --out build/signoff/release_bayer
+    make views FLOW_THREADS=4
+    make integration-tables VIEWS_SOURCE=build/eco/bayer_phase VIEWS_RUN_NAME=B-14
+
+`make signoff` builds the frozen database from synthesis to GDS and signs it off with `signoff/rdc.toml`, then synthesizes the patched RTL, patches, places, routes and fills the ECO on that database and signs it off with `signoff/rdc_bayer.toml`, each with the project's own checks on its final database and netlist. In run B-14 it took 4 hours 30 minutes (15:43 to 20:14) on 12 threads, on a machine shared with the release runs and other work; the ECO's stages up to its placement were built beside the frozen sign-off run by `make build/eco/bayer_phase/2_groute.odb` in the same folder, to save time. The release runs were made in a clean worktree of commit 05ccef6 on the same databases. `make views` writes both databases' views (`build/views/` and `build/views/eco/`), and the integration notes' pin and chain tables are release 1.2's.
 
 ## Release 1.1
 
@@ -115,7 +144,7 @@ The figures come from `make test` run one target at a time on a clean clone of c
 
 The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the ECO stage (`ECO=repair`) repairs slew, capacitance, setup and hold on the extracted routing, and routes the changed nets and those under any marker that the detailed router left; `ECO=reroute` only routes the latter, and `ECO=off` passes the routed database on unchanged. The ECO's router visits the whole block in each pass, about 21 to 25 minutes a pass on 12 threads (trial E2 in `runs/b10-eco.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 12 threads the detailed route took 86 minutes and the sign-off run about 35 minutes (run B-9), and the ECO stage 43 minutes (run B-10); on the machine of run B-11 the detailed route took 38 minutes and the ECO stage 20. Each stage reruns when the content of its inputs changes.
 
-`make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes). `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
+`make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes), and the same views of ECO 1's database into `build/views/eco/`, building the ECO first where it is out of date. `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
 
 `python3 scripts/unit_cells.py DIR` gives the cell count of every unit, and `openroad -no_init -exit scripts/region_density.tcl` the density of each floorplan region. `scripts/unit_map.tcl` and `scripts/unit_picture.py` draw the layout coloured by unit, and `scripts/marker_picture.py` draws sign-off's routing and deck markers over the die.
 
