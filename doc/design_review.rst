@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row below is a fault that was shown with a failing case, and the specification carries every fix. Rows R-11 to R-15 come from a second review of the plan, and rows E-1 to E-9 from the review of the plan of ECO 1 (Bayer phase), which worked its cases through the changed sections of the specification and the ECO plan alone. The last column names the test or run that covers the case. Where that test has not yet run on the design, the closing column of the run table in ``runs/`` says so.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row below is a fault that was shown with a failing case, and the specification carries every fix. Rows R-11 to R-15 come from a second review of the plan, rows E-1 to E-9 from the review of the plan of ECO 1 (Bayer phase), which worked its cases through the changed sections of the specification and the ECO plan alone, and rows S-1 to S-13 from the review of the spare plan and the plan of ECO 2 (pixel ceiling), on the same terms. The last column names the test or run that covers the case. Where that test has not yet run on the design, the closing column of the run table in ``runs/`` says so.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,68 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The specification names the two cases apart. The design is unchanged.
      - Bench run ``frames``, case ``phase_errors`` (a control packet of length 2).
+   * - S-1
+     - The spare table lists 21 spares, while the plan counted 23, so a cluster is 42 cells and 3.22 um2 and 54 clusters add 2,268 cells and 1,134 tie nets. A cell goal of 2,530 would pass five clusters that were never planned.
+     - medium
+     - Figures and goals corrected to 2,310 cells and 1,350 nets.
+     - ``frozen`` and ``goals`` of ``signoff/rdc_spares.toml``.
+   * - S-2
+     - The 2% budget was asserted without the cell area that it depends on.
+     - medium
+     - The plan states ECO 1's 11,378.3 um2 of cells (fill, taps and macros excluded), and the coverage check prints the ratio with its denominator.
+     - ``make spare-coverage``.
+   * - S-3
+     - Interior clusters are covered by their neighbours, so the 2.4 um margin binds only at the core edges. A corner cluster packed 3 um inward leaves its corner 25.6 um from any cluster.
+     - low
+     - The coverage check measures every site of the final layout, corners included, and fails on a hole.
+     - ``make spare-coverage`` and its self-test case with a missing corner cluster.
+   * - S-4
+     - A compare built from NOR3 alone takes every NOR3 of six clusters, four of them 40 um from the output registers, and leaves the east edge without a complete cluster.
+     - medium
+     - The compare mixes NOR3, NAND3 and NOR2, from about three clusters. The coverage that remains after ECO 2 is measured with the used spares counted as logic and recorded.
+     - ``spare_coverage.py --used`` on ECO 2's layout.
+   * - S-5
+     - The plan's timing claim for ECO 2 ignores wire length and slew. An xp33 gate reaches the 320 ps transition limit at about 51 um of route, and the ceiling wire runs about 110 um.
+     - medium
+     - The ceiling select is placed beside ``out_tag``, so only the static ceiling nets cross the block. Paths are measured on the routed database, and spare buffers are the fix where one misses.
+     - ``slack`` and ``electrical`` of ``signoff/rdc_ceiling.toml``.
+   * - S-6
+     - The ceiling registers launch paths to ``pix_data[0]`` and ``pix_data[16]`` from the configuration sets' leaf, which the 20 ps rule for port registers does not cover.
+     - medium
+     - The arrival of the leaf against the port registers' mean is measured on ECO 2's database. A metal-only change cannot add the buffer of the frozen flow, so a miss is listed with its figure.
+     - ``clocks`` of ``signoff/rdc_ceiling.toml``.
+   * - S-7
+     - Rerouting the configuration sets' clock leaf could move the arrival of every sink on it, not only the two new ones.
+     - medium
+     - The leaf is routed again with its own rule on M4 to M7, and the clock check compares insertion and skew.
+     - Clock check of ``make signoff-ceiling``.
+   * - S-8
+     - The spare stage keeps existing wires but its net goal allows 200 ripped-up neighbours, which could include a clock net.
+     - medium
+     - The plan says that the router may rip up neighbours, and the frozen check keeps the clock tree.
+     - ``frozen`` of ``signoff/rdc_spares.toml``.
+   * - S-9
+     - The ECO 2 patch list did not renew the chain listing, the shift simulation's chain lengths or the chain table.
+     - medium
+     - ``ceiling_edit.py`` writes the chain listing with both registers, from which the shift simulation and the chain table are made.
+     - Scan shift of ``make signoff-ceiling`` and ``make views``.
+   * - S-10
+     - The unused spare flops are on no chain and no clock, against the scan section's rule that every flop is on a chain.
+     - medium
+     - The specification's scan section excepts the unused spare flops.
+     - Scan shift and ``slack``/``constrained`` of ``signoff/rdc_spares.toml``.
+   * - S-11
+     - The ceiling registers keep their spare names, so a name-based pairing with ``ceilings[0]`` and ``ceilings[1]`` finds no partner.
+     - medium
+     - The equivalence check pairs renamed registers by their next state. A failure would show in the check's list of points not proved.
+     - ``equiv`` of ``signoff/rdc_ceiling.toml``.
+   * - S-12
+     - The net count of ECO 2 was loose (32 register nets change, one clock leaf, and each used spare gives one new net).
+     - low
+     - The derivation is recounted at 100 nets, under the goal of 140.
+     - ``frozen`` of ``signoff/rdc_ceiling.toml``.
+   * - S-13
+     - The clusters hold no tie-high, so a spare used with fewer inputs than it has cannot hold its free input high.
+     - low
+     - A free input is joined to a used input of the same gate, or driven high by a spare inverter from the tie net of the cluster. ECO 2 uses every input.
+     - ``ceiling_wire.tcl`` stops if a used spare keeps a pin on a tie.

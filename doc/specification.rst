@@ -214,6 +214,10 @@ The stream is a sequence of packets. Each packet is one header word followed by 
      - 0
      - 2
      - row phase py of the Bayer pattern (ECO 1)
+   * - 3
+     - 0
+     - 3
+     - ceiling bit r of the output clip (ECO 2)
 
 Order of packets
 ----------------
@@ -245,14 +249,14 @@ A frame is unfinished from the acceptance of its header until the last code-bloc
 Configuration sets
 ==================
 
-The parser holds two configuration sets, each with every field of the four sections, the power-virus setting and the Bayer phase. One of them is the current set, used by the frame whose header was accepted last. Settings persist from frame to frame.
+The parser holds two configuration sets, each with every field of the four sections, the power-virus setting, the Bayer phase and the ceiling bit. One of them is the current set, used by the frame whose header was accepted last. Settings persist from frame to frame.
 
 - The first configuration packet after an accepted frame header (or after a reset) whose header passes its checks opens the next set: the parser waits until no stripe that uses the other set is still in the pipeline, copies the current set into the other set, and then writes the packet's section into the other set. Later configuration packets write into the other set directly.
 - A frame header that is accepted with the next set open makes the other set current. A rejected frame header leaves the next set open, so the packets after it write into the same set. A frame header without configuration packets keeps the current set, so the frame decodes with the previous frame's settings.
 - A frame header is accepted only when every section has been received since the last core reset or FIFO flush. A frame header with incomplete configuration is rejected and its frame is discarded, so a frame is never decoded with settings that were lost with a flushed FIFO.
 - A set is in use while it is current or while a stripe that carries its tag is in the pipeline, that is, from the stripe header until the stripe's last pixel beat has been accepted at the output. A frame that produces no stripe therefore never keeps a set in use.
 
-Every stripe carries the one-bit tag of its frame's set. The parser gives each dispatched code-block the band shift and reconstruction offset of that set. The inverse VST, the black level and the Bayer phase use the set of the stripe that is leaving, so they switch on the first beat of the new frame (``pix_frame_start``). The power-virus setting of the current set applies as soon as it becomes current. The pipeline never drains at a frame boundary. The parser stalls only when a configuration packet opens the next set while the other set is still in use.
+Every stripe carries the one-bit tag of its frame's set. The parser gives each dispatched code-block the band shift and reconstruction offset of that set. The inverse VST, the black level, the Bayer phase and the ceiling bit use the set of the stripe that is leaving, so they switch on the first beat of the new frame (``pix_frame_start``). The power-virus setting of the current set applies as soon as it becomes current. The pipeline never drains at a frame boundary. The parser stalls only when a configuration packet opens the next set while the other set is still in use.
 
 Code-block coding
 =================
@@ -403,7 +407,9 @@ Each pixel x (signed 16 bits) of stripe row y and stripe column z belongs to Bay
    t = \left\lfloor \frac{x^2}{2^{15}} \right\rfloor, \quad
    u = \left\lfloor \frac{a\,t}{2^{16}} \right\rfloor, \quad
    v = \left\lfloor \frac{b\,x}{2^{8}} \right\rfloor, \quad
-   \text{pixel} = \min(\max(u + v + c + B,\ 0),\ 65535)
+   \text{pixel} = \min(\max(u + v + c + B,\ 0),\ 65535 - r)
+
+where r is the ceiling bit of the stripe's set (ECO 2). With r = 0 the ceiling is 65,535, as before ECO 2.
 
 ``pix_data[15:0]`` carries the even column and ``pix_data[31:16]`` the odd one. ``pix_frame_start`` is high on the first beat of a frame's first stripe and ``pix_stripe_end`` on the last beat of every stripe. Both are low while ``pix_valid`` is low. ``stripe_close`` pulses in the cycle after the last beat of a stripe is accepted. A beat is transferred in a cycle with ``pix_valid`` and ``pix_ready`` both high, and ``pix_valid`` with its data holds until then.
 
@@ -486,7 +492,7 @@ Test
 Scan
 ----
 
-Every flop of the core and fabric domains is a scan flop. Eight chains run from ``test_si[k]`` to ``test_so[k]``, never mix clock domains, and are stitched by placement. ``test_so`` is gated by ``test_mode``, so it stays low in functional operation. The TAP and its data registers are left out of the chains, which is a known coverage gap.
+Every flop of the core and fabric domains is a scan flop. Eight chains run from ``test_si[k]`` to ``test_so[k]``, never mix clock domains, and are stitched by placement. ``test_so`` is gated by ``test_mode``, so it stays low in functional operation. The TAP and its data registers are left out of the chains, which is a known coverage gap. The spare flops of the base layers (``doc/eco_spares.rst``) have their clock, data and scan pins tied low and are on no chain until a fix uses one.
 
 Clock gates sit in every unit that can idle (each lane, each lifting engine, the VST, the configuration sets and the parser), instantiated through ``rdc_clock_gate`` on the kit's integrated clock gate with its test enable on ``test_scan_en``. Synthesis infers no further gates. The power-virus setting holds every gate open and makes every idle macro port read in every cycle.
 
@@ -747,6 +753,9 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
    * - ``phase_set0``, ``phase_set1``
      - 2
      - Bayer phase, px in bit 0 and py in bit 1 (ECO 1)
+   * - ``ceiling_set0``, ``ceiling_set1``
+     - 1
+     - ceiling bit r (ECO 2)
    * - ``virus``
      - 1
      - power-virus setting of the current set
