@@ -98,7 +98,7 @@ Stage
 
 1. ``eco/spares/spare_plan.py`` reads ECO 1's final DEF and the cell LEF and writes the placement of every spare and tie and the fill cells that they cover.
 2. ``eco/spares/spares_place.tcl`` locks every existing cell, removes only the covered fill, places the spares and ties, connects each spare's inputs to its tie's output and sets ``dont_touch``.
-3. ``eco/spares/route.tcl`` routes the tie nets incrementally. Every other net keeps its wires unless the detailed router rips it up to clear a violation beside a cluster. The same script routes ECO 2.
+3. ``eco/spares/route.tcl`` routes the tie nets incrementally, with the signal nets whose M2 wires or via landings cross a spare, since the incremental router moves an old wire off a new pin only slowly (545 violations left after six iterations when those wires were kept). Clock wires and their via landings are kept out of like cells, so no clock net is routed again. Every other net keeps its wires unless the detailed router rips it up to clear a violation beside a cluster. The same script routes ECO 2.
 4. ``eco/spares/finish.tcl`` fills the gaps that the spares left, writes the final database, DEF, netlist and parasitics, and ``make spares-gds`` streams the GDS.
 
 Targets
@@ -121,5 +121,5 @@ The sign-off of the spare database is ``signoff/rdc_spares.toml``, with the lock
      - 0
      - every existing cell is locked, and fill is not counted
    * - nets rerouted
-     - at most 1,350
-     - 1,134 new tie nets, one per spare, and about 200 neighbouring nets that the router may rip up beside the clusters
+     - at most 3,300
+     - 1,134 new tie nets, one per spare, 1,933 signal nets whose M2 wires or via landings cross a spare, and about 200 neighbouring nets that the router may rip up beside the clusters

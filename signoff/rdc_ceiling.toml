@@ -1,0 +1,124 @@
+include = ["signoff/rdc.limits.toml", "signoff/power_sources.toml", "signoff/rdc_ceiling_frozen.toml"]
+
+# ECO 2 in metal only on the spare database: ECO 1's and ECO 2's patched sources and their resynthesis
+design = "build/eco/pixel_ceiling/src/design.json"
+
+# a flat layout of 76,000 cells and 12 macros outruns the default time-outs
+patience = 4
+
+[files]
+synth = "build/eco/pixel_ceiling/synth.v"
+odb = "build/eco/pixel_ceiling/final.odb"
+gds = "build/eco/pixel_ceiling/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/macros/fakeram7_128x64.lib", typical = "build/macros/fakeram7_128x64.lib", fast = "build/macros/fakeram7_128x64.lib" }
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "scan flops, chains and the test_mode gate on test_so are added by the flow after synthesis"
+
+# clock-domain crossings, as the specification's ingress, reset and test sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_read.read_gray", "u_ingress.u_write.write_gray"]
+reason = "ingress FIFO pointers, Gray-coded, each into a two-stage synchroniser of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_read.u_handshake.request", "u_ingress.u_read.u_handshake.acknowledge",
+        "u_ingress.u_write.u_handshake.request", "u_ingress.u_write.u_handshake.acknowledge"]
+reason = "flush handshake between the two sides' resets: level request and acknowledge, each synchronised"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_run", "u_mbist.mbist_done", "u_mbist.mbist_busy"]
+reason = "memory BIST start from the TAP into clk_core, and its done and busy levels back into the test clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_write.last_flags"]
+to = ["u_ingress.u_read.pending_last"]
+reason = "tlast flag of each FIFO word, written with the word and read only at a read pointer behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "fail bits are held once the run is done and captured by the TAP only with the synchronised done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "each asynchronous reset is asserted at once and released through its domain's two-stage reset synchroniser"
+
+# the spare database, of which ECO 2 may change metal and vias only, and not M8 or M9
+[frozen]
+start = "build/spares/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+reason = "ECO 2 wires spare cells into the ceiling logic and the two ceiling registers onto the configuration sets' clock leaf, in metal below M8"
+
+# goals from the edit (doc/eco_pixel_ceiling.rst, section Targets)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 140
+
+# the ceiling bit, broken in the built copy of the patched RTL
+[[fault]]
+patch = "eco/pixel_ceiling/faults/ceiling_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/pixel_ceiling/faults/ceiling_not_copied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/pixel_ceiling/faults/ceiling_input_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/pixel_ceiling/faults/ceiling_off_by_one.patch"
+fails = "bench"
