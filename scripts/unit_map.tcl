@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc unit_of {name} {
+  if {[regexp {^spare_} $name]} {
+    return "spare"
+  }
   if {[regexp {^(eco_|u_config\.phases)} $name]} {
     return "eco"
   }
@@ -52,7 +55,7 @@ for {set round 0} {$round < 12 && [llength $pending] > 0} {incr round} {
       }
       foreach other $terms {
         set neighbour [$other getInst]
-        if {[dict exists $unit $neighbour] && [dict get $unit $neighbour] ne "eco"} {
+        if {[dict exists $unit $neighbour] && [dict get $unit $neighbour] ni {eco spare}} {
           dict incr votes [dict get $unit $neighbour]
         }
       }
@@ -76,6 +79,18 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
   if {[[$inst getMaster] isBlock]} {
     puts $channel "macro,[$inst getName],$coordinates"
+  } elseif {[dict exists $unit $inst] && [dict get $unit $inst] eq "spare"} {
+    # a spare whose first input is off its tie net is used
+    set kind spare
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *_low [[$iterm getNet] getName]]} {
+        set kind spare_used
+      }
+      if {[$iterm isInputSignal]} {
+        break
+      }
+    }
+    puts $channel "$kind,,$coordinates"
   } elseif {[dict exists $unit $inst]} {
     puts $channel "[dict get $unit $inst],,$coordinates"
   } elseif {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {

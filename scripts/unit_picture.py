@@ -7,7 +7,7 @@ COLOURS = {
     "lane0": 0xe41a1c, "lane1": 0x377eb8, "lane2": 0x4daf4a, "lane3": 0x984ea3,
     "parser": 0xff7f00, "config": 0xa6761d, "bandbuf": 0x66c2a5, "lift_l1": 0xe7298a,
     "lift_l2": 0xf781bf, "lift_l3": 0xfdb4d8, "vst": 0x1b9e77, "ingress": 0x7570b3,
-    "eco": 0x000000,
+    "eco": 0x00bcd4, "spare": 0x000000, "spare_used": 0xff0000,
 }
 OTHER = 0xb0b0b0
 
@@ -29,7 +29,7 @@ with open(units, newline="") as handle:
             continue
         unit = row["unit"] if row["unit"] in COLOURS else "other"
         # ECO cells are drawn larger than they are, so that single cells show at this scale
-        if unit == "eco":
+        if unit in ("eco", "spare", "spare_used"):
             box = box.enlarged(0.8, 0.8)
         if unit not in layers:
             layers[unit] = layout.layer(len(layers) + 1, 0, unit)

@@ -102,3 +102,10 @@ signoff-ceiling: $(CEIL_BUILD)/final.gds $(MACRO_LIBS)
 	  BENCH_TB=$(CEIL_SRC)/tb/rdc_tb.sv || status=1; \
 	$(MAKE) --no-print-directory ir-notes FLOW_RUN=$(CEIL_BUILD) SIGNOFF_OUT=$(CEIL_SIGNOFF_OUT) IR_RUN=$(CEIL_IR_RUN) || status=1; \
 	exit $$status
+
+# every database of the release
+# With make -j the sign-off runs go beside the next stage's layout. The cell models that the
+# runs' own checks simulate with are built first, once.
+signoff: signoff-spares signoff-ceiling
+
+signoff-spares signoff-ceiling: $(SCAN_MODELS)

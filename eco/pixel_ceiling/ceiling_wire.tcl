@@ -37,6 +37,11 @@ foreach name $ceiling_spares {
     error "no spare $name"
   }
   $inst setDoNotTouch 0
+  set tie_net [$block findNet ${name}_low]
+  if {$tie_net eq "NULL"} {
+    error "$name has no tie net"
+  }
+  $tie_net setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -47,12 +52,10 @@ foreach name $ceiling_spares {
     }
     $iterm disconnect
   }
-  set net [$block findNet ${name}_low]
-  $net setDoNotTouch 0
   [$block findInst ${name}_tie] setDoNotTouch 0
   [[$block findInst ${name}_tie] findITerm L] disconnect
   [$block findInst ${name}_tie] setDoNotTouch 1
-  odb::dbNet_destroy $net
+  odb::dbNet_destroy $tie_net
 }
 
 # the edit

@@ -3,7 +3,7 @@ SPARE_BUILD := build/spares
 SPARE_CONFIG := signoff/rdc_spares.toml
 SPARE_PLAN_SCRIPTS := $(SPARE_DIR)/spare_plan.py $(SPARE_DIR)/layout.py $(SPARE_DIR)/spare_kinds.py
 
-.PHONY: spares spares-gds spare-coverage spare-coverage-selftest signoff-spares
+.PHONY: spares spares-gds spare-coverage spare-coverage-selftest signoff-spares gds-xor
 
 # stages on ECO 1's final database, each run by its own OpenROAD session
 STAGE_OPENROAD = ECO_STAGE_DIR=$(2) /usr/bin/time -f '%e s' -o $(2)/logs/$(notdir $(1)).time openroad -no_init -exit \
@@ -49,7 +49,8 @@ spares-gds: $(SPARE_BUILD)/final.gds
 
 # coverage and area of the spare field
 spare-coverage: $(SPARE_BUILD)/final.def
-	cd $(SPARE_DIR) && $(PYTHON) spare_coverage.py $(CURDIR)/$(SPARE_BUILD)/final.def | tee $(CURDIR)/$(SPARE_BUILD)/reports/coverage.txt
+	cd $(SPARE_DIR) && $(PYTHON) spare_coverage.py $(CURDIR)/$(SPARE_BUILD)/final.def > $(CURDIR)/$(SPARE_BUILD)/reports/coverage.txt; \
+	  status=$$?; cat $(CURDIR)/$(SPARE_BUILD)/reports/coverage.txt; exit $$status
 
 spare-coverage-selftest:
 	@mkdir -p build/spare_selftest
@@ -79,3 +80,7 @@ signoff-spares: $(SPARE_BUILD)/final.gds $(MACRO_LIBS)
 $(SPARE_BUILD)/scan_chains.csv: $(ECO_BUILD)/scan_chains.csv
 	@mkdir -p $(@D)
 	cp $< $@
+
+# geometry of two GDS files, layer by layer (GDS_FIRST=... GDS_SECOND=...)
+gds-xor:
+	$(PYTHON) scripts/gds_xor.py $(GDS_FIRST) $(GDS_SECOND) --threads $(FLOW_THREADS)
