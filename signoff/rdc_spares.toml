@@ -82,7 +82,8 @@ reason = "each asynchronous reset is asserted at once and released through its d
 [frozen]
 start = "build/eco/bayer_phase/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "the spare field adds cells in free sites and their tie nets, and removes only the fill that they cover"
+except = ["spare_*_SDFHx1_*"]
+reason = "the spare field adds cells in free sites and their tie nets, and removes only the fill that they cover; its 108 spare flops are registers that the logic and clock-tree items count as added, with their clock pins tied low and on no tree"
 
 # goals from the spare plan (doc/eco_spares.rst, section Targets)
 [[goal]]
