@@ -74,11 +74,11 @@ def main():
 
     cells = [sorted(cell.name for cell in layout.each_cell()) for layout in layouts]
     print(f"cells: {len(cells[0])} and {len(cells[1])}, {'same names' if cells[0] == cells[1] else 'names differ'}")
-    counts = byte_differences(args.first, args.second)
-    print("records with other bytes: " + (", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"))
     if differing or cells[0] != cells[1]:
         print(f"FAIL geometry differs on {differing} layers")
         sys.exit(1)
+    counts = byte_differences(args.first, args.second)
+    print("records with other bytes: " + (", ".join(f"{name} {count}" for name, count in sorted(counts.items())) or "none"))
     print("gds xor: geometry identical on every layer")
 
 

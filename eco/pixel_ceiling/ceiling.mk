@@ -53,7 +53,8 @@ ceiling-bench: $(CEIL_SRC)/design.json
 $(eval $(call stage_hash,ceil_edit,$(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.def $(SPARE_BUILD)/scan_chains.csv $(CEIL_DIR)/ceiling_edit.py $(SPARE_DIR)/layout.py))
 $(eval $(call stage_hash,ceil_wire,$(SPARE_BUILD)/final.odb $(CEIL_BUILD)/edit.tcl $(CEIL_DIR)/ceiling_wire.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,ceil_route,$(CEIL_BUILD)/2_groute.odb $(SPARE_DIR)/route.tcl $(BACKEND_COMMON)))
-$(eval $(call stage_hash,ceil_finish,$(CEIL_BUILD)/3_route.odb $(SPARE_DIR)/finish.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,ceil_repair,$(CEIL_BUILD)/3_route.odb $(SPARE_DIR)/repair.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,ceil_finish,$(CEIL_BUILD)/4_repair.odb $(SPARE_DIR)/finish.tcl $(BACKEND_COMMON)))
 
 $(CEIL_BUILD)/edit.tcl $(CEIL_BUILD)/scan_chains.csv $(CEIL_BUILD)/edit.json &: $(FLOW_HASH)/ceil_edit
 	@mkdir -p $(CEIL_BUILD)/logs
@@ -67,10 +68,14 @@ $(CEIL_BUILD)/2_groute.odb: $(FLOW_HASH)/ceil_wire
 $(CEIL_BUILD)/3_route.odb: $(FLOW_HASH)/ceil_route
 	$(call STAGE_OPENROAD,$(SPARE_DIR)/route,$(CEIL_BUILD))
 
+# the route's leftover markers routed again
+$(CEIL_BUILD)/4_repair.odb: $(FLOW_HASH)/ceil_repair
+	$(call STAGE_OPENROAD,$(SPARE_DIR)/repair,$(CEIL_BUILD))
+
 ceiling-layout: $(CEIL_BUILD)/final.odb
 
 $(CEIL_BUILD)/final.odb $(CEIL_BUILD)/final.def $(CEIL_BUILD)/final.v $(CEIL_BUILD)/final.spef &: $(FLOW_HASH)/ceil_finish
-	$(call STAGE_OPENROAD,$(SPARE_DIR)/finish,$(CEIL_BUILD))
+	$(call STAGE_OPENROAD,$(SPARE_DIR)/finish,$(CEIL_BUILD),$(CEIL_BUILD)/4_repair.odb)
 
 $(eval $(call stage_gds,ceil,$(CEIL_BUILD)))
 

@@ -124,8 +124,9 @@ def main():
     def wire(cell, pin, net):
         edits.append(("connect", cell, pin, net))
 
-    def gate(master, near, inputs):
-        cell = take(master, near)
+    def gate(master, near, inputs, cell=None):
+        if cell is None:
+            cell = take(master, near)
         for pin, net in inputs.items():
             wire(cell, pin, net)
         out = new_net()
@@ -223,10 +224,7 @@ def main():
            if netlist.cells[name][0].startswith("INV")]
     if not tag:
         sys.exit("no inverter on out_tag")
-    _, ceiling_inverted = gate("AO22x1_ASAP7_75t_L", place[out_tag], {
-        "A1": tag[0], "A2": outputs[1], "B1": tag_inverted, "B2": outputs[0]})
-
-    # each half: bit 0 cleared when bits 15:0 are all ones and the ceiling is set
+    # each half's register bits, inverters and port buffers
     halves = []
     for half in (0, 1):
         bits = []
@@ -241,6 +239,30 @@ def main():
             if not master.startswith("INV") or find(netlist, inverter)[1]["A"] != inverted:
                 sys.exit(f"{port} is not an inverter and buffer from {flop}")
             bits.append({"flop": flop, "inverted": inverted, "true": buffer_in, "buffer": buffer_cell})
+        halves.append({"bits": bits})
+
+    # last levels first, from the cluster nearest each half's port buffer of bit 0
+    # The ceiling reaches the port through these gates, so they share one cluster to keep
+    # their wires short (run B-15's first edit spread them over three and missed by 63 ps).
+    for entry in halves:
+        port_buffer = place[entry["bits"][0]["buffer"]]
+        entry["and"] = take("AND2x2_ASAP7_75t_L", port_buffer)
+        near = place[entry["and"]]
+        entry["keep"] = take("NAND3xp33_ASAP7_75t_L", near)
+        entry["top"] = take("NOR2xp33_ASAP7_75t_L", near)
+        entry["low"] = take("NOR3xp33_ASAP7_75t_L", near)
+
+    # the ceiling registers' outputs buffered towards the VST
+    buffered = {}
+    for set_index in (0, 1):
+        _, buffered[set_index] = gate("BUFx4f_ASAP7_75t_L", place[ceiling[set_index]], {"A": outputs[set_index]})
+    middle = tuple((place[halves[0]["top"]][axis] + place[halves[1]["top"]][axis]) // 2 for axis in (0, 1))
+    _, ceiling_inverted = gate("AO22x1_ASAP7_75t_L", middle, {
+        "A1": tag[0], "A2": buffered[1], "B1": tag_inverted, "B2": buffered[0]})
+
+    # each half: bit 0 cleared when bits 15:0 are all ones and the ceiling is set
+    for entry in halves:
+        bits = entry["bits"]
         xs = [place[bit["flop"]][0] for bit in bits]
         ys = [place[bit["flop"]][1] for bit in bits]
         near = (sum(xs) // len(xs), sum(ys) // len(ys))
@@ -250,13 +272,13 @@ def main():
         _, low_4 = gate("NAND3xp33_ASAP7_75t_L", near, {"A": bits[10]["true"], "B": bits[11]["true"], "C": bits[12]["true"]})
         _, high_5 = gate("NOR2xp33_ASAP7_75t_L", near, {"A": bits[13]["inverted"], "B": bits[14]["inverted"]})
         _, low_12 = gate("NAND2xp5_ASAP7_75t_L", near, {"A": high_1, "B": high_2})
-        _, high_low = gate("NOR3xp33_ASAP7_75t_L", near, {"A": low_12, "B": low_3, "C": low_4})
-        _, high_top = gate("NOR2xp33_ASAP7_75t_L", near, {"A": bits[15]["inverted"], "B": ceiling_inverted})
-        _, keep = gate("NAND3xp33_ASAP7_75t_L", near, {"A": high_low, "B": high_5, "C": high_top})
-        _, bit0 = gate("AND2x2_ASAP7_75t_L", near, {"A": bits[0]["true"], "B": keep})
+        _, high_low = gate("NOR3xp33_ASAP7_75t_L", near, {"A": low_12, "B": low_3, "C": low_4}, entry["low"])
+        _, high_top = gate("NOR2xp33_ASAP7_75t_L", near, {"A": bits[15]["inverted"], "B": ceiling_inverted}, entry["top"])
+        _, keep = gate("NAND3xp33_ASAP7_75t_L", near, {"A": high_low, "B": high_5, "C": high_top}, entry["keep"])
+        _, bit0 = gate("AND2x2_ASAP7_75t_L", near, {"A": bits[0]["true"], "B": keep}, entry["and"])
         edits.append(("disconnect", bits[0]["buffer"], "A"))
         wire(bits[0]["buffer"], "A", bit0)
-        halves.append({"bit0": bits[0]["flop"], "buffer": bits[0]["buffer"]})
+    halves = [{"bit0": entry["bits"][0]["flop"], "buffer": entry["bits"][0]["buffer"]} for entry in halves]
 
     # the Tcl edit
     with open(args.tcl, "w") as handle:

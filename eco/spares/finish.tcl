@@ -3,7 +3,7 @@ source flow/corners.tcl
 set eco $::env(ECO_STAGE_DIR)
 set reports $eco/reports
 
-read_db $eco/3_route.odb
+read_db $::env(ECO_STAGE_INPUT)
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 

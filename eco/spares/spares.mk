@@ -6,7 +6,7 @@ SPARE_PLAN_SCRIPTS := $(SPARE_DIR)/spare_plan.py $(SPARE_DIR)/layout.py $(SPARE_
 .PHONY: spares spares-gds spare-coverage spare-coverage-selftest signoff-spares gds-xor
 
 # stages on ECO 1's final database, each run by its own OpenROAD session
-STAGE_OPENROAD = ECO_STAGE_DIR=$(2) /usr/bin/time -f '%e s' -o $(2)/logs/$(notdir $(1)).time openroad -no_init -exit \
+STAGE_OPENROAD = ECO_STAGE_DIR=$(2) ECO_STAGE_INPUT=$(3) /usr/bin/time -f '%e s' -o $(2)/logs/$(notdir $(1)).time openroad -no_init -exit \
   -threads $(FLOW_THREADS) -log $(2)/logs/$(notdir $(1)).log $(1).tcl
 
 $(eval $(call stage_hash,spare_plan,$(ECO_BUILD)/final.def $(SPARE_PLAN_SCRIPTS)))
@@ -28,7 +28,7 @@ $(SPARE_BUILD)/3_route.odb: $(FLOW_HASH)/spare_route
 spares: $(SPARE_BUILD)/final.odb
 
 $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.spef &: $(FLOW_HASH)/spare_finish
-	$(call STAGE_OPENROAD,$(SPARE_DIR)/finish,$(SPARE_BUILD))
+	$(call STAGE_OPENROAD,$(SPARE_DIR)/finish,$(SPARE_BUILD),$(SPARE_BUILD)/3_route.odb)
 
 # GDS of a stage folder, as ECO 1's
 define stage_gds
