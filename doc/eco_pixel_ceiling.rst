@@ -55,7 +55,7 @@ A ceiling at the output, rather than in the clip, leaves the register's next-sta
 Netlist change
 ==============
 
-ECO 2 uses only spare cells, and no cell is added, removed, moved or resized, fill included. ``eco/pixel_ceiling/ceiling_edit.py`` reads the spare database's netlist and DEF and writes the edit, and ``eco/pixel_ceiling/ceiling_wire.tcl`` applies it: each used spare is disconnected from its tie and wired in, every changed net loses its wires, and global and detailed routing are incremental.
+ECO 2 uses only spare cells, and no cell is added, removed, moved or resized, fill included. ``eco/pixel_ceiling/ceiling_edit.py`` reads the spare database's netlist and DEF and writes the edit, and ``eco/pixel_ceiling/ceiling_wire.tcl`` applies it: each used spare is disconnected from its tie and wired in, every changed net loses its wires, and global and detailed routing are incremental (``eco/spares/route.tcl``). Nets under markers that the route leaves are routed again by ``eco/spares/repair.tcl``.
 
 The ceiling registers copy the next-state logic of the phase registers. A phase register's data input is an ``AOI22`` of its hold term and an ``AO22`` of its load and copy terms, with the inverted control word bit and the other set's phase. Each ceiling register takes the same two gates from spares, the same select nets, the inverted output of ``u_parser.config_data[3]`` in place of bit 1, and the other ceiling register. The ceiling of the leaving set is an ``AO22`` of both registers' inverted outputs with ``out_tag`` and its inverse, which exist in the database.
 
@@ -84,7 +84,7 @@ The compare draws on the NOR3, NAND3 and NOR2 spares alike, so it takes the gate
 
 The leaf of the configuration sets' clock gains two sinks, so it loses its wires and is routed again with its own rule (M4 to M7, double spacing), as in ECO 1. Every other sink of the leaf keeps its place, and the clock check measures insertion and skew on the new route.
 
-Spares used: 2 ``SDFHx1``, 2 ``AOI22xp5``, 3 ``AO22x1``, 6 ``NOR3xp33``, 6 ``NAND3xp33``, 4 ``NOR2xp33``, 2 ``NAND2xp5`` and 2 ``AND2x2``, 27 in all. If timing misses, the fixes are spare buffers and rewiring. A miss that they cannot close is listed with its path and cause.
+The last three levels of each half come from the cluster nearest the half's port buffer of bit 0, and the ceiling select from the cluster between the two, so the ceiling's path to the port has short wires. Each ceiling register drives the select through a spare ``BUFx4f`` beside it. Spares used: 2 ``SDFHx1``, 2 ``BUFx4f``, 2 ``AOI22xp5``, 3 ``AO22x1``, 6 ``NOR3xp33``, 6 ``NAND3xp33``, 4 ``NOR2xp33``, 2 ``NAND2xp5`` and 2 ``AND2x2``, 29 in all. If timing misses, the fixes are spare buffers and rewiring. A miss that they cannot close is listed with its path and cause.
 
 Timing
 ======
@@ -107,6 +107,6 @@ The goals of ``signoff/rdc_ceiling.toml`` follow from the edit:
      - the edit uses spares only
    * - nets rerouted
      - at most 140
-     - 32 register and inverter nets with a new load, 2 ``out_tag`` nets, 1 clock leaf, 1 scan enable, 1 chain net, 9 select and data nets, 27 new nets and 27 tie nets of the used spares are 100, with 40 for neighbours that the router may rip up
+     - 32 register and inverter nets with a new load, 2 ``out_tag`` nets, 1 clock leaf, 1 scan enable, 1 chain net, 9 select and data nets, 29 new nets and 29 tie nets of the used spares are 104, with 36 for neighbours that the router may rip up. The buffers were added after the first layout, within the goal that was set before it
 
 ``signoff/rdc_ceiling.toml`` keeps ports, pins, pin order, outline, base layers and clock tree, with an ``except`` entry for each ceiling register that joins the tree, and the layers M8 and M9.
