@@ -190,12 +190,30 @@ def main():
     for set_index in (0, 1):
         ceiling[set_index] = take("SDFHx1_ASAP7_75t_L", near_phase)
     outputs = {set_index: new_net() for set_index in (0, 1)}
+    # the control bit from its buffered copy nearest the ceiling registers
+    # The register's own output reaches the configuration sets only through its buffers, and taken
+    # directly it rose in 453 ps at SS at the select (run B-15's second edit).
+    copies = [bit3_inverted]
+    pending = [bit3_inverted]
+    while pending:
+        net = pending.pop()
+        for name, pin in netlist.loads.get(net, []):
+            master, pins = netlist.cells[name]
+            if master.startswith("BUF") and pin == "A":
+                copies.append(pins["Y"])
+                pending.append(pins["Y"])
+
+    def driver_place(net):
+        return place[netlist.driver[net][0]]
+
+    bit3_copy = min(copies, key=lambda net: abs(driver_place(net)[0] - near_phase[0]) + abs(driver_place(net)[1] - near_phase[1]))
+
     for set_index in (0, 1):
         form = shape[set_index]
         flop = ceiling[set_index]
         near = place[flop]
         select_cell, select_out = gate("AO22x1_ASAP7_75t_L", near, {
-            form["data_pin"]: bit3_inverted, partner(form["data_pin"]): form["load"],
+            form["data_pin"]: bit3_copy, partner(form["data_pin"]): form["load"],
             form["other_pin"]: outputs[1 - set_index], partner(form["other_pin"]): form["copy"]})
         hold_cell, hold_out = gate("AOI22xp5_ASAP7_75t_L", near, {
             form["own_pin"]: outputs[set_index], partner(form["own_pin"]): form["hold"],
@@ -317,7 +335,7 @@ def main():
     for name in used:
         master = netlist.cells[name][0]
         kinds[master] = kinds.get(master, 0) + 1
-    summary = {"spares_used": len(used), "spares": used, "by_kind": kinds, "registers": [ceiling[0], ceiling[1]],
+    summary = {"control_bit": bit3_copy, "spares_used": len(used), "spares": used, "by_kind": kinds, "registers": [ceiling[0], ceiling[1]],
                "new_nets": len(new_nets), "halves": halves, "chain": chain_of_last}
     json.dump(summary, open(args.summary, "w"), indent=2)
     print(f"ceiling edit: {len(used)} spares, {len(new_nets)} new nets, {len(edits)} edits, "
