@@ -30,7 +30,8 @@ foreach net [$block getNets] {
 }
 
 # used spares off their ties
-# The tie net of a used spare is removed with its wires, and the tie cell stays in place.
+# The tie net of a used spare keeps the tie's output and loses its wires. With the net removed,
+# each tie had no connection left, and run B-15's frozen check counted 29 cells removed.
 foreach name $ceiling_spares {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -52,10 +53,10 @@ foreach name $ceiling_spares {
     }
     $iterm disconnect
   }
-  [$block findInst ${name}_tie] setDoNotTouch 0
-  [[$block findInst ${name}_tie] findITerm L] disconnect
-  [$block findInst ${name}_tie] setDoNotTouch 1
-  odb::dbNet_destroy $tie_net
+  if {[$tie_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$tie_net getWire]
+  }
+  $tie_net setDoNotTouch 1
 }
 
 # the edit
