@@ -334,6 +334,18 @@ ECO 1 adds the Bayer phase to the configuration and is made by script on release
 
 The ports, pins and their order, the outline, the macros and their places, the power grid and bump map, the clock tree, the resets, the modes and the test pins stay as they are, and the ``frozen`` check of run B-14 passed on each of them. The abstract (LEF) of release 1.2 is byte for byte release 1.1's. The power at the power-virus workload (55.3 mW at SS) and the static IR drop at 1.25 times it (VDD 1.36%, VSS 1.27%, with the same worst pins) are release 1.1's at that precision (run B-14).
 
+Spare cells and ECO 2 (pixel ceiling)
+=====================================
+
+The next release is to carry a field of spare cells in its base layers and ECO 2, the pixel ceiling, made on them in metal only (``build/spares/``, ``build/eco/pixel_ceiling/``, run record "B-15: spare field and ECO 2 (pixel ceiling) in metal only"). Neither is a release yet: release 1.3 needs a clean-checkout build and release runs of all four databases. What will differ for integration is this:
+
+- Configuration section 3, word 0, bit 3 is the ceiling bit r. With r = 1 a pixel that would leave as 65,535 leaves as 65,534, with the set of the stripe that is leaving, and with r = 0 the pixels are release 1.2's bit for bit. Release 1.2 ignores the bit, so a stream that leaves it at 0 serves both.
+- Chain 4 gains the two ceiling registers after ``u_config.phases[1][1]`` and grows from 1,634 to 1,636 flops, so the longest chain takes 1,636 shift cycles. The chains' ends, clocks and polarity stay as they are.
+- ``pix_data[0]`` and ``pix_data[16]`` are now driven through the ceiling compare from the output register, the ceiling registers and ``out_tag``. Their worst clock-to-output paths at SS leave 179.2 ps and 117.8 ps of the port budget (run B-15, stage timing with extracted parasitics). ``make views`` writes ECO 2's timing views into ``build/views/ceiling/``; run B-15 did not write them, so the arcs are not yet compared with release 1.2's.
+- The base layers hold 2,268 spare and tie cells in 54 clusters (doc/eco_spares.rst), of which ECO 2 uses 29. The unused spare flops have their clock, data and scan pins tied low and are on no chain.
+
+The ports, pins and their order, the outline, the macros, the power grid and bump map, the clock tree apart from the two ceiling registers on the configuration sets' leaf, the resets and the modes stay as they are, as the ``frozen`` checks of ``signoff/rdc_spares.toml`` and ``signoff/rdc_ceiling.toml`` show.
+
 Known limits
 ============
 

@@ -138,10 +138,18 @@ Implementation runs
      - 0
      - 0 (sign-off routing check)
      - 11,378 (sign-off cell area, ECO database)
+   * - B-15
+     - spare field on ECO 1's database (54 clusters, 2,268 cells), routed clean at the second attempt and signed off; ECO 2 (pixel ceiling) in metal only on it, routed clean after one marker repair, sign-off missed slew on two select inputs and the removed-cell goal (fixes committed, layout not rebuilt)
+     - +30.0 (SS, sign-off, spare database); +30.1 (ECO 2)
+     - 0.0
+     - +6.6 (sign-off, both)
+     - 0
+     - 0 (sign-off routing check, both)
+     - 11,552 (sign-off cell area, both)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`.
 
-``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``, and those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``.
+``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``, and those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``, and those of ``rdc_spares`` from run B-15.
 
 Verification runs
 =================

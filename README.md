@@ -12,7 +12,9 @@ The RTL is frozen (see the specification's RTL freeze section). Run B-10 (record
 
 Release 1.1 (commit fe9cbf2, run B-11, below) is the same flow built again from a clean checkout on a new machine: every stage, the sign-off run and the own checks gave B-10's figures, and its release run read `SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (exit status 0, 18 minutes). Release 1.1's hand-off views stay in `build/views/`; the integration notes now describe release 1.2 (below). Release 1.0 (commit 7ac6403, run B-9) was built with the ECO stage off and lacks the ECO's hold buffer.
 
-Release 1.2 (run B-14, below) is ECO 1 (Bayer phase), made by script on release 1.1's routed database, and its database is the one to tape out. Run B-14 ran `make signoff` on a clean checkout of commit ed01b38 with an empty build folder: the frozen database came out byte for byte release 1.1's for the fourth time and read `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the ECO database came out byte for byte run B-13's fifth ECO layout and read `SIGNOFF PASS rdc_bayer: 30 passed; not applicable: antenna, rebuilt, levels, record`, and the project's own checks passed on both final databases and netlists. Both release runs passed (`SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS rdc_bayer: 31 passed; not applicable: antenna, rebuilt, levels`). `signoff/pending` is empty.
+Release 1.2 (run B-14, below) is ECO 1 (Bayer phase), made by script on release 1.1's routed database, and its database is the one to tape out. Run B-14 ran `make signoff` on a clean checkout of commit ed01b38 with an empty build folder: the frozen database came out byte for byte release 1.1's for the fourth time and read `SIGNOFF PASS rdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the ECO database came out byte for byte run B-13's fifth ECO layout and read `SIGNOFF PASS rdc_bayer: 30 passed; not applicable: antenna, rebuilt, levels, record`, and the project's own checks passed on both final databases and netlists. Both release runs passed (`SIGNOFF PASS rdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS rdc_bayer: 31 passed; not applicable: antenna, rebuilt, levels`).
+
+A field of spare cells on ECO 1's database and ECO 2 (pixel ceiling), made in metal only on it, were built by run B-15 in the working build (section Spare cells and ECO 2 below). The spare database reads `SIGNOFF PASS rdc_spares: 30 passed`; ECO 2's layout missed two items, which `signoff/pending` lists with their fixes, and release 1.3 has not been made.
 
 ## Targets and results
 
@@ -78,6 +80,31 @@ Run B-14 (record in `runs/b14-eco1-release.rst`) signed ECO 1 off. Its layout is
 
 Every figure of the last column comes from the sign-off run of run B-14's clean checkout (step 4 of its record), whose ECO database is byte for byte the fifth layout that run B-13 made and that step 3 signed off with the same figures and from the project's own checks in the same `make signoff-eco`; the layout stage times from run B-14's clean checkout, with B-13's times in brackets; the machine was shared with other runs.
 
+## Spare cells and ECO 2 (pixel ceiling)
+
+The base layers of the tape-out database carry a field of spare cells (doc/eco_spares.rst), so that a change after the base masks is made in metal only. `make spares` places 54 clusters of 21 spares, each spare with its own tie cell, in free sites of ECO 1's final database with every existing cell locked, routes their ties and fills the gaps (`eco/spares/`); `make spare-coverage` measures the field and `signoff/rdc_spares.toml` signs it off against ECO 1's database.
+
+ECO 2 (doc/eco_pixel_ceiling.rst) is the first metal-only change on that field. Bit 3 of the control word is the ceiling bit r, held in each configuration set like the Bayer phase, and the output clip becomes min(max(u + v + c + B, 0), 65,535 - r), so the ISP front end can keep code 65,535 for itself. With r = 0 the output is release 1.2's bit for bit. The patches in `eco/pixel_ceiling/` apply on top of ECO 1's (`make ceiling-sources`), and `eco/pixel_ceiling/ceiling_edit.py` wires 29 spares into the ceiling registers, their next-state logic and a compare on the `pix_data` port side (`make ceiling-layout`); no cell is added, removed, moved or resized. `signoff/rdc_ceiling.toml` signs it off against the spare database, with the base layers and M8 and M9 kept.
+
+Run B-15 (record in `runs/b15-spares-eco2.rst`) built both in the working build folder, on run B-14's ECO 1 database:
+
+| Figure | Goal or limit | ECO 1, release 1.2 (run B-14) | Spare database (run B-15) | ECO 2 (run B-15) |
+|---|---|---|---|---|
+| Spare coverage: every site within 25 um of a complete cluster | all sites | - | 54 of 54 clusters complete, farthest site 24.87 um | 48 of 54 complete once the used spares count as logic; 4.5% of sites beyond 25 um, farthest 55.73 um (east edge) |
+| Spare area | at most 2% of the cell area | - | 174.0 um2, 1.53% of 11,378.3 um2 | - |
+| Cells added, removed, moved, resized | spares: at most 2,310, 0, 0, 0; ECO 2: 0, 0, 0, 0 | 166, 7, 0, 0 | 2,268, 0, 0, 0 | 0, 29, 0, 0 (goal of 0 removed missed: 29, see below) |
+| Nets rerouted | spares: at most 3,300; ECO 2: at most 140 | 381 | 2,998 | 110 |
+| Spares used | reported | - | - | 29 (2 flops, 2 buffers, 25 gates) |
+| Setup slack, every mode and corner | not negative | +29.4 ps (SS) | +30.0 ps (SS) | +30.1 ps (SS) |
+| Hold slack, every mode and corner | not negative | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) |
+| Power, power-virus workload | reported | 55.3 mW at SS | 55.30 mW at SS; the spares draw 8.6 uW, all leakage | 55.32 mW at SS |
+| Scan chains | all chains shift | 11,582 flops, chain 4: 1,634 | the same (spare flops on no chain) | 11,584 flops, chain 4: 1,636 |
+| Sign-off | SIGNOFF PASS | pass (B-14) | `SIGNOFF PASS rdc_spares: 30 passed` | `SIGNOFF FAIL rdc_ceiling: 28 passed; failed: electrical, goals` |
+
+The spare database is signed off in the working build, with the project's own checks. ECO 2's layout of run B-15 is not: its sign-off run missed two items, both with a committed fix whose layout is not yet built (`signoff/pending`). The ceiling selects' data pins took `u_parser.config_data[3]`'s own output across the block and rose in 453 ps at SS (limit 320 ps); the edit now takes its nearest buffered copy (commit d5f7fca). The 29 tie cells of the used spares lost their nets, and the frozen check counted them as 29 removed cells; the wiring stage now keeps each tie on its net (commit 4ba905c). Every other check of that run passed, among them `equiv`, `rtl`, `frozen` (base layers, clock tree with the two ceiling registers excepted, M8 and M9), `clocks`, `slack`, `gatesim`, `mutants` and the four ECO 2 faults.
+
+Release 1.3 (a clean-checkout `make signoff` of all four databases and the release runs) has not been made; until it is, release 1.2 is the one to tape out.
+
 ## Release 1.2
 
 Release 1.2 is commit 05ccef6: release 1.1's database with ECO 1 made on it, and its ECO database (`build/eco/bayer_phase/final.odb`, `final.gds`, `final.v`) is the one to tape out. Run B-14 built it from a clean checkout of commit ed01b38 with an empty build folder; the release commit differs from it only in `flow/views.mk` (`make views` writes the ECO's views too) and in the `rdc_bayer` rows of `runs/signoff.csv`, which that build's `--record` wrote with the same values:
@@ -112,8 +139,8 @@ Release 1.1 is commit fe9cbf2, whose flow is that of commit 0552541 with the ECO
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell, for simulation only |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist` |
 | `flow/` | synthesis configuration and the Tcl stages of the implementation flow |
-| `signoff/` | sign-off configurations of the frozen design and of ECO 1, and the specification's limits |
-| `eco/` | ECO 1 (Bayer phase): patches of the sources, the netlist patch and the layout scripts |
+| `signoff/` | sign-off configurations of the frozen design, ECO 1, the spare database and ECO 2, and the specification's limits |
+| `eco/` | ECO 1 (Bayer phase): patches of the sources, the netlist patch and the layout scripts; the spare field (`eco/spares/`); ECO 2 (pixel ceiling): patches and the metal-only edit (`eco/pixel_ceiling/`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -127,7 +154,7 @@ The test command, which CI runs on every change:
 
     make test
 
-It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, applies ECO 1's patches to a copy of the sources and runs their model tests, case check and `signoff run signoff/rdc_bayer.toml --only lock,design,bench`, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. CI runs it as `make -j 2 test`: the flow through placement is the longest chain and takes one job, and the checks that need no layout run one after another in the other.
+It runs the model tests, checks that the committed bench cases match their generator, runs the ingress flush check and the four-state power-up check with their self-tests, counts the power-virus activity of the bench's workload run and checks that the count fails with the power-virus setting off and that every clock gate closes when idle, runs `signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants`, applies ECO 1's patches to a copy of the sources and runs their model tests, case check and `signoff run signoff/rdc_bayer.toml --only lock,design,bench`, does the same for ECO 2's patches on top of ECO 1's with `signoff run signoff/rdc_ceiling.toml --only lock,design,bench`, runs the spare coverage check's self-test, takes the flow through detailed placement, checks the committed bump map, runs `signoff --early` on the placed database, and checks the floorplan and scan targets with their self-test. CI runs it as `make -j 2 test`: the flow through placement is the longest chain and takes one job, and the checks that need no layout run one after another in the other.
 
 | Step | Time, default threads |
 |---|---|
@@ -144,7 +171,7 @@ The figures come from `make test` run one target at a time on a clean clone of c
 
 The back end runs with `make cts groute route eco finish gds`, and `make signoff` rebuilds whatever is out of date from synthesis to GDS, runs the whole sign-off and then the project's own checks on the final database and netlist: the clock check, the scan shift, the four-state check, the gate-level `tap` and `mbist` runs (`make gatesim-final`), the power-virus activity count, and the IR maps and notes (`make ir-notes`). By default the ECO stage (`ECO=repair`) repairs slew, capacitance, setup and hold on the extracted routing, and routes the changed nets and those under any marker that the detailed router left; `ECO=reroute` only routes the latter, and `ECO=off` passes the routed database on unchanged. The ECO's router visits the whole block in each pass, about 21 to 25 minutes a pass on 12 threads (trial E2 in `runs/b10-eco.rst`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 12 threads the detailed route took 86 minutes and the sign-off run about 35 minutes (run B-9), and the ECO stage 43 minutes (run B-10); on the machine of run B-11 the detailed route took 38 minutes and the ECO stage 20. Each stage reruns when the content of its inputs changes.
 
-`make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes), and the same views of ECO 1's database into `build/views/eco/`, building the ECO first where it is out of date. `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
+`make views` writes the hand-off views from the final database into `build/views/`: the LEF abstract, Liberty at SS, TT and FF, SPEF for each corner, the scan-inserted netlist, the GDS and the SDC of each mode (see the integration notes), and the same views of ECO 1's database into `build/views/eco/` and of ECO 2's into `build/views/ceiling/`, building each first where it is out of date. `make clock-check CHECK_DB=...` measures the insertion delay, skew, stage budgets and the arrival range of each branch of the clock tree. `make scan-shift NETLIST=...` shifts a pattern through every scan chain of a netlist, and `make xprop XPROP_NETLIST=...` runs the four-state check on one.
 
 `python3 scripts/unit_cells.py DIR` gives the cell count of every unit, and `openroad -no_init -exit scripts/region_density.tcl` the density of each floorplan region. `scripts/unit_map.tcl` and `scripts/unit_picture.py` draw the layout coloured by unit, and `scripts/marker_picture.py` draws sign-off's routing and deck markers over the die.
 
