@@ -106,7 +106,7 @@ Targets
 
 ``eco/spares/spare_coverage.py`` measures the field on the final DEF. It fails if a site of the standard-cell rows lies more than 25 um (Manhattan, from the site's centre to the cluster's centre) from every complete cluster, or if the spares and their ties exceed 2% of the cell area of ECO 1. A cluster is complete when it holds every kind of the table above. Its self-test (``make spare-coverage-selftest``) runs it on a generated field that passes, and on copies with one kind missing from one cluster, with a cluster taken out, and with the spares over 2%, each of which must fail.
 
-The sign-off of the spare database is ``signoff/rdc_spares.toml``, with the locked limits, the three modes, ECO 1's patched sources and resynthesized netlist, and a ``[frozen]`` table whose start is ECO 1's final database. It keeps ports, pins, pin order, outline, placement, clock tree and logic. The 108 spare flops are excepted by their names (``spare_*_SDFHx1_*``), because the logic and clock-tree items count every added register, even one whose clock pin is tied. The power and leakage that the spares add are taken from the sign-off's power report of each instance.
+The sign-off of the spare database is ``signoff/rdc_spares.toml``, with the locked limits, the three modes, ECO 1's patched sources and resynthesized netlist, and a ``[frozen]`` table whose start is ECO 1's final database. It keeps ports, pins, pin order, outline, placement, clock tree and logic. The 108 spare flops are excepted by their names (``spare_*_SDFHx1_*``), because the logic and clock-tree items count every added register, even one whose clock pin is tied. The power and leakage that the spares add are taken from the sign-off's power report of each instance. In run B-15 the 2,268 spares and ties drew 8.63 uW at the power-virus workload at SS, all of it leakage, against 1.084 mW of leakage and 55.30 mW in all.
 
 .. list-table:: Goals of the frozen check
    :header-rows: 1

@@ -213,3 +213,15 @@ The slew miss is on the data pins of the ceiling registers' selects, which the e
      - 0.67% of 79,896 cells
      - 0.65% of 82,164 cells
      - 0.65% of 82,164 cells
+
+Own checks
+==========
+
+``make signoff-spares`` ran the project's own checks on the spare database after its sign-off run, and all passed (exit status 0):
+
+- spare coverage as above, clock check (280.6 ps insertion and 67.4 ps skew at SS, 190.0 ps and 52.0 ps at FF), SLVT share 0.65% of 82,164 cells,
+- scan shift through 8 chains of 11,582 flops with no mismatch (the spare flops are on no chain), the four-state check after 3,382 core cycles,
+- 12 gate-level runs of ``tap`` and ``mbist``, and the activity count (lanes busy 34,335 to 34,413 of 36,045 cycles, every macro in every cycle),
+- IR notes: VDD 1.36% and VSS 1.27% at 1.25 times the power-virus power (69.1 mW), the worst pins those of ECO 1.
+
+``make signoff-ceiling`` passed its clock check (the same figures), SLVT share (0.65%), scan shift through 8 chains of 11,584 flops (chain 4: 1,636) with no mismatch and the four-state check, and was then stopped by the memory guard when the rebuilt ECO 2 layout's route (below) shared the machine with both gate-level builds. The route was killed by the kernel (exit status 137) at the same time.
