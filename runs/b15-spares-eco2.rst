@@ -224,4 +224,14 @@ Own checks
 - 12 gate-level runs of ``tap`` and ``mbist``, and the activity count (lanes busy 34,335 to 34,413 of 36,045 cycles, every macro in every cycle),
 - IR notes: VDD 1.36% and VSS 1.27% at 1.25 times the power-virus power (69.1 mW), the worst pins those of ECO 1.
 
-``make signoff-ceiling`` passed its clock check (the same figures), SLVT share (0.65%), scan shift through 8 chains of 11,584 flops (chain 4: 1,636) with no mismatch and the four-state check, and was then stopped by the memory guard when the rebuilt ECO 2 layout's route (below) shared the machine with both gate-level builds. The route was killed by the kernel (exit status 137) at the same time.
+``make signoff-ceiling`` passed its clock check (the same figures), SLVT share (0.65%), scan shift through 8 chains of 11,584 flops (chain 4: 1,636) with no mismatch and the four-state check, and was then stopped by a memory guard. A rebuild of ECO 2's layout with commits d5f7fca and 4ba905c had been started beside it and both gate-level builds, and the kernel killed that rebuild's route (exit status 137). The rest of the own checks were then run by hand on a copy of the signed-off layout's netlist (``GATESIM_NETLIST`` and ``ACTIVITY_NETLIST`` outside the build folder, so that make would not rebuild the layout) and all passed:
+
+- 12 gate-level runs of ``tap`` and ``mbist`` (``gatesim-final PASS: 12 runs``), and the activity count (lanes busy 34,335 to 34,413 of 36,045 cycles),
+- IR notes: VDD 1.36% and VSS 1.27% at 1.25 times the power-virus power.
+
+Open
+====
+
+- ECO 2's layout with commits d5f7fca and 4ba905c is not built, so ``rdc_ceiling`` is not signed off, and both misses stand in ``signoff/pending``. The rebuild's wiring stage reported 102 changed nets (73, and the 29 tie nets that now keep their tie cell).
+- Release 1.3 has not been made: no clean-checkout ``make signoff`` of the four databases, no ``--release`` run and no views of ECO 2.
+- Once ECO 2 has used its spares, the east edge of the VST is short of complete clusters (section ECO 2).
