@@ -3,7 +3,7 @@ import os
 import random
 import sys
 
-from model import codeblock, decoder, encoder, stream
+from model import codeblock, decoder, encoder, stream, transform
 from model.codeblock import stripe_blocks
 
 COMMAND = "python3 -m model.cases"
@@ -256,6 +256,242 @@ def random_case():
     return {"random": packets_to_beats(packets)}
 
 
+# Bayer phase
+
+PHASE_SEQUENCE = ((0, 0), (1, 0), (1, 1), (0, 1), (1, 0))
+
+
+def phase_config(rng, column_phase, row_phase):
+    config = encoder.random_config(rng)
+    config.column_phase = column_phase
+    config.row_phase = row_phase
+    return config
+
+
+def control_packet(config, ignored=0):
+    """Control section with the given pattern in the ignored bits 63:4."""
+    word = stream.section_payload(config, stream.SECTION_CONTROL)[0] | (ignored & ~0xF & stream.MASK64)
+    return [stream.header(stream.TYPE_CONFIG, 1, stream.SECTION_CONTROL), word]
+
+
+def phase():
+    rng = random.Random(909)
+    packets = []
+
+    # back to back, every section and the phase changed, so each new phase meets the last stripe
+    # of the frame before it in the pipeline
+    for column_phase, row_phase in PHASE_SEQUENCE:
+        config = phase_config(rng, column_phase, row_phase)
+        packets += good_frame(rng, config, 2)
+
+    # control section alone, with the ignored bits set: the phase changes and the terms persist
+    control = config.copy()
+    control.column_phase = 0
+    control.row_phase = 1
+    packets += [control_packet(control, 0xFFFF_FFFF_FFFF_FFF8)]
+    packets += good_frame(rng, None, 2)
+
+    # channel terms alone: the phase is copied with the set
+    channel = control.copy()
+    channel.black = [b ^ 0x2AA for b in control.black]
+    channel.c = [-c for c in control.c]
+    packets += stream.config_packets(channel, (stream.SECTION_CHANNEL,))
+    packets += good_frame(rng, None, 1)
+
+    # no configuration: the phase persists
+    packets += good_frame(rng, None, 1)
+
+    # the next frame's configuration inside the last stripe of this one
+    late = phase_config(rng, 1, 1)
+    frame = good_frame(rng, None, 2)
+    packets += frame[:48] + stream.config_packets(late) + frame[48:]
+    packets += good_frame(rng, None, 1)
+
+    # one-stripe frames, so that each configuration waits for the set that it opens
+    for column_phase, row_phase in ((0, 0), (1, 0), (0, 1), (1, 1), (0, 0)):
+        packets += good_frame(rng, phase_config(rng, column_phase, row_phase), 1)
+    return {"phase": packets_to_beats(packets)}
+
+
+def with_phase(config, column_phase, row_phase):
+    config = config.copy()
+    config.column_phase = column_phase
+    config.row_phase = row_phase
+    return config
+
+
+def phase_errors():
+    rng = random.Random(1010)
+    config = phase_config(rng, 1, 0)
+    packets = good_frame(rng, config, 1)
+    count = 0
+
+    # oversized: the phase word is written, the section is missing, and the frame header is rejected
+    oversized = control_packet(with_phase(config, 0, 1)) + stream.frame_packet(1) + [0]
+    packets += [oversized] + good_frame(rng, None, 1)
+    count += 2
+    config = with_phase(config, 1, 1)
+    packets += [control_packet(config)] + good_frame(rng, None, 1)
+
+    # truncated: tlast on the header word
+    packets += [control_packet(with_phase(config, 0, 0))[:1]] + good_frame(rng, None, 1)
+    count += 2
+    config = with_phase(config, 0, 1)
+    packets += [control_packet(config)] + good_frame(rng, None, 1)
+
+    # wrong length: rejected at its header, so nothing is written and the section stays received
+    wrong = control_packet(with_phase(config, 1, 0))
+    wrong[0] = stream.header(stream.TYPE_CONFIG, 2, stream.SECTION_CONTROL)
+    packets += [wrong + [0]] + good_frame(rng, None, 1)
+    count += 1
+
+    # oversized inside a frame: the open stripe leaves in full with its own phase
+    config = phase_config(rng, 1, 1)
+    frame = good_frame(rng, config, 2)
+    oversized = control_packet(with_phase(config, 0, 0)) + stream.frame_packet(1) + [0]
+    packets += frame[:48] + [oversized] + frame[48:]
+    count += 1
+    config = phase_config(rng, 0, 1)
+    packets += stream.config_packets(config, (stream.SECTION_CHANNEL, stream.SECTION_CONTROL))
+    packets += good_frame(rng, None, 1)
+    return {"phase_errors": packets_to_beats(packets)}, count
+
+
+# pixel ceiling
+
+PHASES = ((0, 0), (1, 0), (0, 1), (1, 1))
+CEILING_LEVELS = (65535, -300, 65534, 65835)
+RAMP_BLACK = (65407, 65407, 65407, 64)
+
+
+def ceiling_config(rng, ceiling, column_phase=0, row_phase=0, levels=CEILING_LEVELS):
+    """No gain, so that every pixel of channel k is c + black, here levels[k] before the clip."""
+    config = phase_config(rng, column_phase, row_phase)
+    config.a = [0] * 4
+    config.b = [0] * 4
+    config.c = [rng.randrange(-512, 512) for _ in range(4)]
+    config.black = [min(max(level - c, 0), 65535) for level, c in zip(levels, config.c)]
+    config.c = [level - black for level, black in zip(levels, config.black)]
+    config.ceiling = ceiling
+    return config
+
+
+def unit_gain_config(ceiling, black, column_phase=0, row_phase=0):
+    """Unit gain, so that every pixel is its coded sample plus the black level of its channel."""
+    config = stream.Config()
+    config.b = [256] * 4
+    config.black = list(black)
+    config.column_phase = column_phase
+    config.row_phase = row_phase
+    config.ceiling = ceiling
+    return config
+
+
+def ramp_stripe(step):
+    """Lossless ramps, so that the pixels step through 65,534 and 65,535 one by one."""
+    image = [[z - 128 + y + step for z in range(256)] for y in range(8)]
+    return encoder.encode_bands(transform.forward(image), stream.Config())
+
+
+def short_stripe(config):
+    """LL3 alone, in pairs of -2^k for k = 8 to 15, so that runs of pixels in both halves lie one
+    bit below the top code. The ramps cover k = 0 to 7."""
+    bands = transform.zero_bands()
+    bands[0][0] = [-(256 << (n // 2)) for n in range(16)] + [0] * 16
+    return encoder.encode_bands(bands, config)
+
+
+def ceiling():
+    rng = random.Random(1111)
+    packets = []
+
+    # back to back with every section sent and r changed at every frame boundary, in every phase
+    for step, (column_phase, row_phase) in enumerate(PHASES):
+        packets += good_frame(rng, ceiling_config(rng, 1, column_phase, row_phase), 2)
+        for ceiling_bit in (0, 1):
+            ramp = unit_gain_config(ceiling_bit, RAMP_BLACK, column_phase, row_phase)
+            packets += stream.frame_packets([ramp_stripe(step)], ramp)
+        packets += good_frame(rng, ceiling_config(rng, 0, column_phase, row_phase), 1)
+
+    # one bit below the top code
+    short = unit_gain_config(1, [65535] * 4)
+    short.shifts[0] = 8
+    packets += stream.frame_packets([short_stripe(short)], short)
+
+    # control section alone, with the ignored bits set: r changes and the terms persist
+    config = ceiling_config(rng, 0, 1, 1)
+    packets += good_frame(rng, config, 1)
+    control = config.copy()
+    control.ceiling = 1
+    packets += [control_packet(control, 0xFFFF_FFFF_FFFF_FFF0)] + good_frame(rng, None, 1)
+
+    # channel terms alone: r is copied with the set, in both states
+    channel = ceiling_config(rng, 1, 1, 1, (65835, 65534, -300, 65535))
+    packets += stream.config_packets(channel, (stream.SECTION_CHANNEL,)) + good_frame(rng, None, 1)
+    control = channel.copy()
+    control.ceiling = 0
+    packets += [control_packet(control)] + good_frame(rng, None, 1)
+    channel = ceiling_config(rng, 0, 1, 1, (65534, 65535, 65835, -300))
+    packets += stream.config_packets(channel, (stream.SECTION_CHANNEL,)) + good_frame(rng, None, 1)
+
+    # no configuration: r persists
+    packets += good_frame(rng, None, 1)
+
+    # the next frame's configuration inside the last stripe of this one
+    packets += good_frame(rng, ceiling_config(rng, 1, 0, 1), 1)
+    frame = good_frame(rng, None, 2)
+    packets += frame[:48] + stream.config_packets(ceiling_config(rng, 0, 1, 0)) + frame[48:]
+    packets += good_frame(rng, None, 1)
+
+    # one-stripe frames, so that each configuration waits for the set that it opens
+    for ceiling_bit, (column_phase, row_phase) in zip((1, 0, 1, 1, 0, 1), PHASES + PHASES[:2]):
+        packets += good_frame(rng, ceiling_config(rng, ceiling_bit, column_phase, row_phase), 1)
+    return {"ceiling": packets_to_beats(packets)}
+
+
+def with_ceiling(config, ceiling):
+    config = config.copy()
+    config.ceiling = ceiling
+    return config
+
+
+def ceiling_errors():
+    rng = random.Random(1212)
+    config = ceiling_config(rng, 1, 1, 0)
+    packets = good_frame(rng, config, 1)
+    count = 0
+
+    # oversized after word 0: r is written, the section is missing, and the frame header is rejected
+    oversized = control_packet(with_ceiling(config, 0)) + stream.frame_packet(1) + [0]
+    packets += [oversized] + good_frame(rng, None, 1)
+    count += 2
+    packets += [control_packet(config)] + good_frame(rng, None, 1)
+
+    # truncated: tlast on the header word
+    packets += [control_packet(with_ceiling(config, 0))[:1]] + good_frame(rng, None, 1)
+    count += 2
+    config = with_ceiling(with_phase(config, 0, 1), 0)
+    packets += [control_packet(config)] + good_frame(rng, None, 1)
+
+    # wrong length: rejected at its header, so nothing is written and the section stays received
+    wrong = control_packet(with_ceiling(config, 1))
+    wrong[0] = stream.header(stream.TYPE_CONFIG, 2, stream.SECTION_CONTROL)
+    packets += [wrong + [0]] + good_frame(rng, None, 1)
+    count += 1
+
+    # oversized inside a frame: the open stripe leaves in full with its own r
+    config = ceiling_config(rng, 1, 1, 1)
+    frame = good_frame(rng, config, 2)
+    oversized = control_packet(with_ceiling(config, 0)) + stream.frame_packet(1) + [0]
+    packets += frame[:48] + [oversized] + frame[48:]
+    count += 1
+    config = ceiling_config(rng, 0, 0, 0)
+    packets += stream.config_packets(config, (stream.SECTION_CHANNEL, stream.SECTION_CONTROL))
+    packets += good_frame(rng, None, 1)
+    packets += [control_packet(with_ceiling(config, 1))] + good_frame(rng, None, 1)
+    return {"ceiling_errors": packets_to_beats(packets)}, count
+
+
 # files
 
 def expected(beats):
@@ -283,6 +519,12 @@ def all_cases():
         cases.update(builder())
     error_beats, _ = errors()
     cases.update(error_beats)
+    cases.update(phase())
+    phase_error_beats, _ = phase_errors()
+    cases.update(phase_error_beats)
+    cases.update(ceiling())
+    ceiling_error_beats, _ = ceiling_errors()
+    cases.update(ceiling_error_beats)
     return cases
 
 

@@ -25,10 +25,14 @@ class Config:
     c: list = field(default_factory=lambda: [0] * 4)
     black: list = field(default_factory=lambda: [0] * 4)
     virus: int = 0
+    column_phase: int = 0
+    row_phase: int = 0
+    ceiling: int = 0
 
     def copy(self):
         return Config(list(self.shifts), list(self.offsets), list(self.a), list(self.b),
-                      list(self.c), list(self.black), self.virus)
+                      list(self.c), list(self.black), self.virus, self.column_phase, self.row_phase,
+                      self.ceiling)
 
 
 # header word
@@ -88,7 +92,8 @@ def section_payload(config, section):
         return [(config.a[k] & 0xFFFF) | ((config.b[k] & 0xFFFF) << 16)
                 | ((config.c[k] & 0xFFFF) << 32) | ((config.black[k] & 0xFFFF) << 48)
                 for k in range(4)]
-    return [config.virus & 1]
+    return [(config.virus & 1) | ((config.column_phase & 1) << 1) | ((config.row_phase & 1) << 2)
+            | ((config.ceiling & 1) << 3)]
 
 
 def config_packet(config, section):
@@ -117,6 +122,9 @@ def apply_section(config, section, payload):
         config.black = [(payload[k] >> 48) & 0xFFFF for k in range(4)]
     else:
         config.virus = payload[0] & 1
+        config.column_phase = (payload[0] >> 1) & 1
+        config.row_phase = (payload[0] >> 2) & 1
+        config.ceiling = (payload[0] >> 3) & 1
 
 
 # beats

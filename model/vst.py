@@ -1,15 +1,15 @@
 PIXEL_MAX = 65535
 
 
-def channel(row, column):
-    return 2 * (row & 1) + (column & 1)
+def channel(row, column, column_phase=0, row_phase=0):
+    return 2 * ((row + row_phase) & 1) + ((column + column_phase) & 1)
 
 
-def inverse(x, a, b, c, black):
+def inverse(x, a, b, c, black, ceiling=0):
     t = (x * x) >> 15
     u = (a * t) >> 16
     v = (b * x) >> 8
-    return min(max(u + v + c + black, 0), PIXEL_MAX)
+    return min(max(u + v + c + black, 0), PIXEL_MAX - ceiling)
 
 
 def inverse_stripe(image, config):
@@ -17,8 +17,8 @@ def inverse_stripe(image, config):
     for y, row in enumerate(image):
         out = []
         for z, x in enumerate(row):
-            k = channel(y, z)
-            out.append(inverse(x, config.a[k], config.b[k], config.c[k], config.black[k]))
+            k = channel(y, z, config.column_phase, config.row_phase)
+            out.append(inverse(x, config.a[k], config.b[k], config.c[k], config.black[k], config.ceiling))
         pixels.append(out)
     return pixels
 
@@ -54,7 +54,9 @@ def forward(pixel, a, b, c, black):
 def forward_stripe(pixels, config):
     image = []
     for y, row in enumerate(pixels):
-        image.append([forward(p, config.a[channel(y, z)], config.b[channel(y, z)],
-                              config.c[channel(y, z)], config.black[channel(y, z)])
-                      for z, p in enumerate(row)])
+        out = []
+        for z, p in enumerate(row):
+            k = channel(y, z, config.column_phase, config.row_phase)
+            out.append(forward(p, config.a[k], config.b[k], config.c[k], config.black[k]))
+        image.append(out)
     return image

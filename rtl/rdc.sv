@@ -87,6 +87,10 @@ module rdc #(
   logic [159:0] offset_set1;
   logic [255:0] channel_set0;
   logic [255:0] channel_set1;
+  logic [1:0]   phase_set0;
+  logic [1:0]   phase_set1;
+  logic         ceiling_set0;
+  logic         ceiling_set1;
   logic         stripe_open;
   logic         stripe_open_tag;
   logic         stripe_close;
@@ -285,6 +289,10 @@ module rdc #(
     .offset_set1(offset_set1),
     .channel_set0(channel_set0),
     .channel_set1(channel_set1),
+    .phase_set0(phase_set0),
+    .phase_set1(phase_set1),
+    .ceiling_set0(ceiling_set0),
+    .ceiling_set1(ceiling_set1),
     .virus(virus)
   );
 
@@ -509,7 +517,11 @@ module rdc #(
     .pixel_tag(pixel_tag),
     .channel_set0(channel_set0),
     .channel_set1(channel_set1),
-    .pix_data(pix_data),
+    .phase_set0(phase_set0),
+    .phase_set1(phase_set1),
+    .ceiling_set0(ceiling_set0),
+    .ceiling_set1(ceiling_set1),
+    .pix_out(pix_data),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_frame_start(pix_frame_start),

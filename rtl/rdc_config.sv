@@ -28,6 +28,10 @@ module rdc_config
   output logic [159:0] offset_set1,
   output logic [255:0] channel_set0,
   output logic [255:0] channel_set1,
+  output logic [1:0]   phase_set0,
+  output logic [1:0]   phase_set1,
+  output logic         ceiling_set0,
+  output logic         ceiling_set1,
   output logic         virus
 );
 
@@ -38,6 +42,8 @@ module rdc_config
   logic [159:0] offsets [2];
   logic [255:0] channels [2];
   logic [1:0] virus_set;
+  logic [1:0] phases [2];
+  logic       ceilings [2];
   logic [3:0] received;
   logic [2:0] in_flight [2];
 
@@ -135,6 +141,22 @@ module rdc_config
         virus_set[set] <= virus_set[1-set];
     end
 
+    // Bayer phase, bit 1 of the control word the column and bit 2 the row
+    always_ff @(posedge gated_clk) begin
+      if (target && write_control)
+        phases[set] <= config_data[2:1];
+      else if (target && config_open)
+        phases[set] <= phases[1-set];
+    end
+
+    // pixel ceiling, bit 3 of the control word
+    always_ff @(posedge gated_clk) begin
+      if (target && write_control)
+        ceilings[set] <= config_data[3];
+      else if (target && config_open)
+        ceilings[set] <= ceilings[1-set];
+    end
+
     // stripes of this set between page grant and last pixel beat
     always_ff @(posedge gated_clk) begin
       if (!rst_n)
@@ -187,5 +209,9 @@ module rdc_config
   assign offset_set1 = offsets[1];
   assign channel_set0 = channels[0];
   assign channel_set1 = channels[1];
+  assign phase_set0 = phases[0];
+  assign phase_set1 = phases[1];
+  assign ceiling_set0 = ceilings[0];
+  assign ceiling_set1 = ceilings[1];
 
 endmodule

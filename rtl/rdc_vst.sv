@@ -14,8 +14,12 @@ module rdc_vst (
 
   input  logic [255:0] channel_set0,
   input  logic [255:0] channel_set1,
+  input  logic [1:0]   phase_set0,
+  input  logic [1:0]   phase_set1,
+  input  logic         ceiling_set0,
+  input  logic         ceiling_set1,
 
-  output logic [31:0]  pix_data,
+  output logic [31:0]  pix_out,
   output logic         pix_valid,
   input  logic         pix_ready,
   output logic         pix_frame_start,
@@ -98,7 +102,7 @@ module rdc_vst (
     return rows;
   endfunction
 
-  // terms of Bayer channel k = 2 (y mod 2) + (z mod 2) in the stripe's set
+  // terms of the channel of a row and column parity in the stripe's set
   function automatic logic [63:0] channel_terms(input logic tag, input logic row_odd, input logic column_odd,
                                                  input logic [255:0] set0, input logic [255:0] set1);
     logic [1:0] channel;
@@ -124,6 +128,15 @@ module rdc_vst (
   assign advance = ~skid_valid;
   assign pixel_ready = rst_n & advance;
   assign take = pixel_valid & pixel_ready;
+
+  // Bayer phase of the arriving beat's set
+  // With an odd column phase the two pixels of a beat enter the datapaths swapped and leave in
+  // their own order, so datapath p always carries column parity p. A set is not written while a
+  // stripe with its tag is in the pipeline, so the phase read at input and at output agrees.
+  logic [1:0] in_phase;
+  logic       gain_column_phase;
+
+  assign in_phase = pixel_tag ? phase_set1 : phase_set0;
 
   // beat flags through input, tree, linear and gain stages
   logic in_valid;
@@ -163,7 +176,7 @@ module rdc_vst (
 
   always_ff @(posedge gated_clk) begin
     if (advance) begin
-      in_row_odd <= pixel_row[0];
+      in_row_odd <= pixel_row[0] ^ in_phase[1];
       in_first <= pixel_first;
       in_last <= pixel_last;
       in_tag <= pixel_tag;
@@ -183,6 +196,7 @@ module rdc_vst (
 
   // one datapath per pixel of the beat
   logic [31:0] result;
+  logic [15:0] pixels [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pixel
     logic [15:0] in_x;
@@ -220,7 +234,7 @@ module rdc_vst (
 
     always_ff @(posedge gated_clk) begin
       if (advance) begin
-        in_x <= pixel_data[16*p +: 16];
+        in_x <= in_phase[0] ? pixel_data[16*(1-p) +: 16] : pixel_data[16*p +: 16];
         tree_square <= reduce(square_rows(in_x));
         tree_product <= reduce(signed_rows(tree_terms[31:16], in_x));
         tree_offset <= {{2{tree_terms[47]}}, tree_terms[47:32]} + {2'b0, tree_terms[63:48]};
@@ -247,10 +261,14 @@ module rdc_vst (
         pixel = total[15:0];
     end
 
-    assign result[16*p +: 16] = pixel;
+    assign pixels[p] = pixel;
   end
 
+  assign gain_column_phase = gain_tag ? phase_set1[0] : phase_set0[0];
+  assign result = gain_column_phase ? {pixels[0], pixels[1]} : {pixels[1], pixels[0]};
+
   // output register and skid register
+  logic [31:0] pix_data;
   logic        out_valid;
   logic        out_first;
   logic        out_last;
@@ -306,6 +324,15 @@ module rdc_vst (
       skid_tag <= gain_tag;
     end
   end
+
+  // pixel ceiling
+  // The ceiling is applied behind the output register, with the set of the beat that it holds,
+  // because the register's data pins have no slack left for a 16-bit compare.
+  logic out_ceiling;
+
+  assign out_ceiling = out_tag ? ceiling_set1 : ceiling_set0;
+  assign pix_out[15:0] = (out_ceiling && pix_data[15:0] == 16'hffff) ? 16'hfffe : pix_data[15:0];
+  assign pix_out[31:16] = (out_ceiling && pix_data[31:16] == 16'hffff) ? 16'hfffe : pix_data[31:16];
 
   assign pix_valid = rst_n & out_valid;
   assign pix_frame_start = pix_valid & out_first;

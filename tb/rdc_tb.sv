@@ -117,9 +117,11 @@ module rdc_tb;
   int after_header = 0;
 
   task automatic fail(input string message);
+    string run;
+    run = (case_name == "" || case_name == test_name) ? test_name : {test_name, ", case ", case_name};
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, message, $realtime);
+      $display("BENCH FAIL %s: %s (at %0.3f ns)", run, message, $realtime);
     end
     $finish;
   endtask
@@ -332,7 +334,10 @@ module rdc_tb;
       fail("s_axis_tready high during a core reset");
     if (s_axis_tready && core_reset_length > 10 && core_release_fabric_cycles >= 1 && core_release_fabric_cycles <= 2)
       fail("s_axis_tready high right after a core reset, before the flush handshake");
-    if (core_hold && ready_low_seen && s_axis_tready)
+    // While a fabric reset is younger than its two synchronizer stages, the fabric side has not
+    // seen it, and its flops may still hold their power-up values: the fabric reset's own rule
+    // above judges s_axis_tready then.
+    if (core_hold && ready_low_seen && s_axis_tready && !(fabric_reset_cycles >= 1 && fabric_reset_cycles <= 4))
       fail("s_axis_tready high before the core side's flush request can have fallen");
     if (core_hold && fabric_hold_edges > 0) begin
       fabric_hold_edges--;
@@ -366,6 +371,7 @@ module rdc_tb;
   int core_reset_cycles = 0;
   logic random_ready = 1'b0;
   int ready_wait = 0;
+  int edge_wait = 0;
 
   function automatic string describe(input logic [33:0] word);
     return $sformatf("pix_data %08h frame_start %0d stripe_end %0d", word[31:0], word[32], word[33]);
@@ -409,6 +415,8 @@ module rdc_tb;
   endtask
 
   // back-pressure, with extra stalls on the last beat of a stripe and the first beat of the next
+  // With edge_wait set, both beats wait that many cycles, so that the next stripe's beats queue
+  // behind the last one and the parser can write the next set while the first one waits.
   task automatic choose_ready(output logic ready);
     int draw;
     int position;
@@ -420,7 +428,7 @@ module rdc_tb;
         ready_wait--;
         ready = 1'b0;
       end else if (took_beat && (position == STRIPE_BEATS - 1 || position == 0)) begin
-        ready_wait = int'($urandom_range(24));
+        ready_wait = (edge_wait > 0) ? edge_wait : int'($urandom_range(24));
         ready = 1'b0;
       end else begin
         draw = int'($urandom_range(999));
@@ -612,6 +620,21 @@ module rdc_tb;
     wait_stream_sent();
     wait_output(1'b0);
     check_errors(0);
+  endtask
+
+  // another case in the same run, once the output of the one before has left in full
+  task automatic run_next_case(input string name, input logic stalls);
+    int base;
+    int beats;
+    base = 0;
+    beats = 0;
+    case_name = name;
+    load_case(name, 1'b1, base, beats);
+    gap_percent = stalls ? 25 : 0;
+    random_ready = stalls;
+    begin_phase(1'b1);
+    start_stream(base, base + beats);
+    run_case();
   endtask
 
   task automatic core_reset_phase(input int cycles, input logic inside_packet, input int percent);
@@ -928,6 +951,10 @@ module rdc_tb;
     end
     if (test_name == "workload")
       watchdog_ns = 150000.0 * core_period;
+    else if (test_name == "frames")
+      watchdog_ns = 200000.0 * core_period;
+    else if (test_name == "saturation")
+      watchdog_ns = 250000.0 * core_period;
     else
       watchdog_ns = 80000.0 * core_period;
     options_read = 1'b1;
@@ -950,6 +977,24 @@ module rdc_tb;
         run_tap();
       "mbist":
         run_mbist();
+
+      // frame case, then the Bayer phase cases
+      "frames": begin
+        run_case();
+        run_next_case("phase", 1'b0);
+        run_next_case("phase", 1'b1);
+        run_next_case("phase_errors", 1'b1);
+      end
+
+      // saturation case, then the pixel ceiling cases
+      "saturation": begin
+        run_case();
+        run_next_case("ceiling", 1'b0);
+        edge_wait = 150;
+        run_next_case("ceiling", 1'b1);
+        edge_wait = 0;
+        run_next_case("ceiling_errors", 1'b1);
+      end
       default:
         run_case();
     endcase

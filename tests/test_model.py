@@ -144,7 +144,8 @@ def test_lane_writes_place_coefficients():
 
 # decoder on the committed cases
 
-CASE_NAMES = ("workload", "stalls", "planes", "errors", "saturation", "frames", "reset_a", "reset_b", "random")
+CASE_NAMES = ("workload", "stalls", "planes", "errors", "saturation", "frames", "reset_a", "reset_b", "random", "phase",
+              "phase_errors", "ceiling", "ceiling_errors")
 
 
 @pytest.fixture(scope="module")
@@ -383,3 +384,380 @@ def test_forward_vst_is_monotonic():
 def test_schedule_meets_stripe_period():
     workload = cases.workload()["workload"]
     assert max(schedule.periods(schedule.run(workload, 5))) <= 1150
+
+
+# Bayer phase
+
+PHASES = ((0, 0), (1, 0), (0, 1), (1, 1))
+
+
+def flat_config(column_phase, row_phase):
+    """Zero gain and offset, so that every pixel is its channel's black level."""
+    config = stream.Config()
+    config.shifts = [3] * 10
+    config.black = [1000, 2000, 3000, 4000]
+    config.column_phase = column_phase
+    config.row_phase = row_phase
+    return config
+
+
+def pixel_grid(output):
+    """Stripe pixels by row and column from 1,024 beats."""
+    grid = []
+    for y in range(8):
+        row = []
+        for beat in output[128 * y:128 * (y + 1)]:
+            row += [beat[0] & 0xFFFF, beat[0] >> 16]
+        grid.append(row)
+    return grid
+
+
+def test_control_word_carries_phase():
+    for virus in (0, 1):
+        for column_phase, row_phase in PHASES:
+            config = stream.Config(virus=virus, column_phase=column_phase, row_phase=row_phase)
+            word = stream.section_payload(config, stream.SECTION_CONTROL)[0]
+            assert word == virus | (column_phase << 1) | (row_phase << 2)
+            parsed = stream.Config()
+            stream.apply_section(parsed, stream.SECTION_CONTROL, [word | 0xFFFF_FFFF_FFFF_FFF8])
+            assert (parsed.virus, parsed.column_phase, parsed.row_phase) == (virus, column_phase, row_phase)
+            copied = config.copy()
+            assert (copied.virus, copied.column_phase, copied.row_phase) == (virus, column_phase, row_phase)
+
+
+def test_channel_of_each_phase():
+    for column_phase, row_phase in PHASES:
+        for y in range(8):
+            for z in range(256):
+                expected = 2 * ((y + row_phase) % 2) + (z + column_phase) % 2
+                assert vst.channel(y, z, column_phase, row_phase) == expected
+    assert [vst.channel(0, 0, px, py) for px, py in PHASES] == [0, 1, 2, 3]
+    assert all(vst.channel(y, z) == 2 * (y % 2) + z % 2 for y in range(2) for z in range(2))
+
+
+@pytest.mark.parametrize("column_phase, row_phase", PHASES)
+def test_phase_selects_black_level(column_phase, row_phase):
+    config = flat_config(column_phase, row_phase)
+    grid = pixel_grid(single_frame_output([encoder.zero_stripe()], config))
+    for y in range(8):
+        for z in range(256):
+            assert grid[y][z] == config.black[2 * ((y + row_phase) % 2) + (z + column_phase) % 2]
+
+
+@pytest.mark.parametrize("column_phase, row_phase", PHASES)
+def test_phase_round_trip(column_phase, row_phase):
+    rng = random.Random(51)
+    config = encoder.natural_config()
+    config.black = [64, 600, 1200, 1800]
+    config.column_phase = column_phase
+    config.row_phase = row_phase
+    pixels = encoder.natural_stripe(rng, 0)
+    grid = pixel_grid(single_frame_output([encoder.encode_stripe(pixels, config)], config))
+    error = sum(abs(grid[y][z] - pixels[y][z]) for y in range(8) for z in range(256))
+    assert error / 2048 < 200
+
+
+def test_phase_switches_with_the_set():
+    stripes = [encoder.zero_stripe()] * 5
+    first = flat_config(1, 0)
+    second = flat_config(0, 1)
+    second.black = [100, 200, 300, 400]
+    packets = stream.frame_packets(stripes[:2], first) + stream.frame_packets(stripes[2:3], second)
+
+    # control alone, then channel terms alone: the phase is copied with the set when it opens
+    control = second.copy()
+    control.column_phase = 1
+    control.row_phase = 1
+    packets += stream.frame_packets(stripes[3:4], control, (stream.SECTION_CONTROL,))
+    channel = control.copy()
+    channel.black = [5, 6, 7, 8]
+    packets += stream.frame_packets(stripes[4:5], channel, (stream.SECTION_CHANNEL,))
+    model = decoder.run(beats(packets))
+    assert model.errors == 0 and model.tags == [1, 1, 0, 1, 0]
+    for stripe, config in enumerate((first, first, second, control, channel)):
+        expected = single_frame_output([stripes[0]], config)
+        assert [beat[0] for beat in model.output[1024 * stripe:1024 * (stripe + 1)]] == [beat[0] for beat in expected]
+
+
+def test_phase_of_malformed_control_packet():
+    rng = random.Random(53)
+    config = flat_config(1, 0)
+    written = flat_config(0, 1)
+    good = flat_config(1, 1)
+
+    # oversized after word 0: the word is written, but the section is missing until it comes again
+    oversized = [stream.config_packet(written, stream.SECTION_CONTROL) + [0]]
+    packets = stream.config_packets(config) + frame(rng, 1) + oversized
+    model = decoder.run(beats(packets))
+    other = model.sets[1 - model.current]
+    assert (other.column_phase, other.row_phase) == (0, 1)
+    assert model.received == [True, True, True, False]
+    model = decoder.run(beats(packets + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (2, 1)
+    model = decoder.run(beats(packets + frame(rng, 1) + [stream.config_packet(good, stream.SECTION_CONTROL)]
+                              + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (2, 2)
+    assert pixel_grid(model.output[1024:])[0][:2] == [4000, 3000]
+
+    # wrong length: rejected at the header, nothing written, the section stays received
+    wrong = stream.config_packet(written, stream.SECTION_CONTROL)
+    wrong[0] = stream.header(stream.TYPE_CONFIG, 2, stream.SECTION_CONTROL)
+    model = decoder.run(beats(stream.config_packets(config) + frame(rng, 1) + [wrong + [0]] + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (1, 2)
+    assert pixel_grid(model.output[1024:])[0][:2] == [2000, 1000]
+
+
+def test_phase_cases_depend_on_each_phase_bit(generated, monkeypatch):
+    original = vst.channel
+    phases = []
+    beats_of_stripe = decoder.Stripe.beats
+
+    def recording(self):
+        phases.append((self.config.column_phase, self.config.row_phase))
+        return beats_of_stripe(self)
+
+    monkeypatch.setattr(decoder.Stripe, "beats", recording)
+    for name in ("phase", "phase_errors"):
+        phases.clear()
+        expected = decoder.run(generated[name]).output
+        stripe_phases = list(phases)
+        assert name != "phase" or set(stripe_phases) == set(PHASES)
+        for bit, ignored in ((0, lambda y, z, px=0, py=0: original(y, z, 0, py)),
+                             (1, lambda y, z, px=0, py=0: original(y, z, px, 0))):
+            monkeypatch.setattr(vst, "channel", ignored)
+            output = decoder.run(generated[name]).output
+            monkeypatch.setattr(vst, "channel", original)
+            for stripe, phase in enumerate(stripe_phases):
+                changed = sum(a[0] != b[0] for a, b in zip(expected[1024 * stripe:1024 * (stripe + 1)],
+                                                           output[1024 * stripe:1024 * (stripe + 1)]))
+                assert (changed > 256) == (phase[bit] == 1), (name, stripe, phase, bit, changed)
+
+
+def test_phase_error_case_count():
+    case, count = cases.phase_errors()
+    assert decoder.run(case["phase_errors"]).errors == count
+
+
+# pixel ceiling
+
+LEVELS = (65534, 65535, 70000, -300)
+
+
+def level_config(ceiling, column_phase=0, row_phase=0):
+    """Zero gain, so that channel k leaves as LEVELS[k] through the clip."""
+    config = flat_config(column_phase, row_phase)
+    config.c = [300, 0, 4465, -1300]
+    config.black = [level - c for level, c in zip(LEVELS, config.c)]
+    config.ceiling = ceiling
+    return config
+
+
+def halves(output):
+    return [[beat[0] & 0xFFFF for beat in output], [beat[0] >> 16 for beat in output]]
+
+
+def test_control_word_carries_ceiling():
+    for ceiling in (0, 1):
+        for virus in (0, 1):
+            config = stream.Config(virus=virus, column_phase=1, ceiling=ceiling)
+            word = stream.section_payload(config, stream.SECTION_CONTROL)[0]
+            assert word == virus | 2 | (ceiling << 3)
+            parsed = stream.Config()
+            stream.apply_section(parsed, stream.SECTION_CONTROL, [word | 0xFFFF_FFFF_FFFF_FFF0])
+            assert (parsed.virus, parsed.column_phase, parsed.row_phase, parsed.ceiling) == (virus, 1, 0, ceiling)
+            assert config.copy().ceiling == ceiling
+    assert stream.Config().ceiling == 0
+
+
+def test_ceiling_of_each_sum():
+    for total, clear, ceiling in ((-32768, 0, 0), (-1, 0, 0), (0, 0, 0), (1, 1, 1), (65533, 65533, 65533),
+                                  (65534, 65534, 65534), (65535, 65535, 65534), (65536, 65535, 65534),
+                                  (98000, 65535, 65534)):
+        c = max(min(total, 32767), -32768)
+        black = total - c
+        assert vst.inverse(0, 0, 0, c, black) == clear
+        assert vst.inverse(0, 0, 0, c, black, 0) == clear
+        assert vst.inverse(0, 0, 0, c, black, 1) == ceiling
+
+
+def test_ceiling_clear_keeps_the_clip():
+    rng = random.Random(61)
+    for _ in range(20000):
+        x = rng.randrange(-32768, 32768)
+        a = rng.randrange(65536)
+        b = rng.randrange(-32768, 32768)
+        c = rng.randrange(-32768, 32768)
+        black = rng.randrange(65536)
+        total = ((a * ((x * x) >> 15)) >> 16) + ((b * x) >> 8) + c + black
+        assert vst.inverse(x, a, b, c, black, 0) == min(max(total, 0), 65535)
+        assert vst.inverse(x, a, b, c, black, 1) == min(max(total, 0), 65534)
+
+
+@pytest.mark.parametrize("ceiling", (0, 1))
+def test_ceiling_of_each_level_in_each_half(ceiling):
+    top = 65535 - ceiling
+    expected = [min(max(level, 0), top) for level in LEVELS]
+    seen = [set(), set()]
+    for column_phase, row_phase in PHASES:
+        config = level_config(ceiling, column_phase, row_phase)
+        output = single_frame_output([encoder.zero_stripe()], config)
+        grid = pixel_grid(output)
+        for y in range(8):
+            for z in range(256):
+                assert grid[y][z] == expected[vst.channel(y, z, column_phase, row_phase)]
+        for half, values in zip(seen, halves(output)):
+            half.update(values)
+    assert seen[0] == seen[1] == set(expected)
+
+
+def test_ceiling_changes_only_the_top_code():
+    rng = random.Random(62)
+    stripes = [encoder.random_stripe(rng) for _ in range(2)] + [encoder.zero_stripe()]
+    config = level_config(0)
+    config.a = [65535, 40000, 0, 20000]
+    config.b = [512, -256, 256, 1024]
+    clear = decoder.run(beats(stream.frame_packets(stripes, config))).output
+    config.ceiling = 1
+    ceiling = decoder.run(beats(stream.frame_packets(stripes, config))).output
+    changed = 0
+    for before, after in zip(clear, ceiling):
+        assert before[1:] == after[1:]
+        for old, new in halves([before, after]):
+            assert new == (65534 if old == 65535 else old)
+        changed += before[0] != after[0]
+    assert changed > 0
+
+
+def rotated(config, ceiling):
+    """The channel terms moved one channel down, so that every level lands in another place."""
+    config = config.copy()
+    config.c = config.c[1:] + config.c[:1]
+    config.black = config.black[1:] + config.black[:1]
+    config.ceiling = ceiling
+    return config
+
+
+def test_ceiling_switches_with_the_set():
+    stripe = encoder.zero_stripe()
+    first = level_config(0, 1, 0)
+    second = level_config(1, 0, 1)
+    packets = stream.frame_packets([stripe] * 2, first) + stream.frame_packets([stripe], second)
+
+    # control alone, then channel terms alone: r is copied with the set when it opens
+    lowered = second.copy()
+    lowered.ceiling = 0
+    packets += stream.frame_packets([stripe], lowered, (stream.SECTION_CONTROL,))
+    channel = rotated(lowered, 0)
+    packets += stream.frame_packets([stripe], channel, (stream.SECTION_CHANNEL,))
+    raised = rotated(lowered, 1)
+    packets += stream.frame_packets([stripe], raised, (stream.SECTION_CONTROL,))
+    shifted = rotated(raised, 1)
+    packets += stream.frame_packets([stripe], shifted, (stream.SECTION_CHANNEL,))
+
+    # no configuration: r persists
+    packets += stream.frame_packets([stripe], None)
+    model = decoder.run(beats(packets))
+    assert model.errors == 0 and model.tags == [1, 1, 0, 1, 0, 1, 0, 0]
+    for number, config in enumerate((first, first, second, lowered, channel, raised, shifted, shifted)):
+        expected = single_frame_output([stripe], config)
+        assert [beat[0] for beat in model.output[1024 * number:1024 * (number + 1)]] == [beat[0] for beat in expected]
+
+
+def test_ceiling_of_malformed_control_packet():
+    rng = random.Random(63)
+    config = level_config(1)
+    written = level_config(0)
+    good = level_config(1, 1, 0)
+
+    # oversized after word 0: r is written, but the section is missing until it comes again
+    oversized = [stream.config_packet(written, stream.SECTION_CONTROL) + [0]]
+    packets = stream.config_packets(config) + frame(rng, 1) + oversized
+    model = decoder.run(beats(packets))
+    assert model.sets[1 - model.current].ceiling == 0
+    assert model.received == [True, True, True, False]
+    model = decoder.run(beats(packets + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (2, 1)
+    model = decoder.run(beats(packets + frame(rng, 1) + [stream.config_packet(good, stream.SECTION_CONTROL)]
+                              + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (2, 2)
+    assert set(halves(model.output[1024:])[0]) == {65534, 0}
+
+    # wrong length: rejected at the header, nothing written, the section stays received
+    wrong = stream.config_packet(written, stream.SECTION_CONTROL)
+    wrong[0] = stream.header(stream.TYPE_CONFIG, 2, stream.SECTION_CONTROL)
+    model = decoder.run(beats(stream.config_packets(config) + frame(rng, 1) + [wrong + [0]] + frame(rng, 1)))
+    assert (model.errors, model.stripe_count) == (1, 2)
+    assert set(halves(model.output[1024:])[0]) == {65534}
+
+
+def stripe_records(case_beats, monkeypatch):
+    """Each stripe's set and its pixels before the clip, in the order the stripes leave."""
+    records = []
+    beats_of_stripe = decoder.Stripe.beats
+
+    def recording(self):
+        image = transform.inverse(self.bands())
+        config = self.config
+        sums = []
+        for y, row in enumerate(image):
+            for z, x in enumerate(row):
+                k = vst.channel(y, z, config.column_phase, config.row_phase)
+                sums.append(((config.a[k] * ((x * x) >> 15)) >> 16) + ((config.b[k] * x) >> 8) + config.c[k]
+                            + config.black[k])
+        records.append((config, sums))
+        return beats_of_stripe(self)
+
+    monkeypatch.setattr(decoder.Stripe, "beats", recording)
+    decoder.run(case_beats)
+    monkeypatch.setattr(decoder.Stripe, "beats", beats_of_stripe)
+    return records
+
+
+def test_ceiling_cases_reach_every_level(generated, monkeypatch):
+    seen = set()
+    for name in ("ceiling", "ceiling_errors"):
+        for config, sums in stripe_records(generated[name], monkeypatch):
+            for index, total in enumerate(sums):
+                level = min(max(total, -1), 65536)
+                if level in (-1, 65534, 65535, 65536):
+                    seen.add((level, config.ceiling, index % 2))
+    assert seen == {(level, ceiling, half) for level in (-1, 65534, 65535, 65536) for ceiling in (0, 1)
+                    for half in (0, 1)}
+
+
+def test_ceiling_cases_reach_every_code_one_bit_below_the_top(generated, monkeypatch):
+    seen = set()
+    for config, sums in stripe_records(generated["ceiling"], monkeypatch):
+        if config.ceiling:
+            seen.update((65535 - total, index % 2) for index, total in enumerate(sums))
+    assert all((1 << bit, half) in seen for bit in range(16) for half in (0, 1))
+
+
+def test_ceiling_changes_meet_leaving_stripes(generated, monkeypatch):
+    records = stripe_records(generated["ceiling"], monkeypatch)
+    assert {(config.column_phase, config.row_phase) for config, _ in records if config.ceiling} == set(PHASES)
+    changes = 0
+    for (config, sums), (following, _) in zip(records, records[1:]):
+        if config.ceiling != following.ceiling:
+            changes += 1
+            assert max(sums[-16:]) >= 65535
+    assert changes >= 20
+
+
+def test_ceiling_cases_depend_on_the_ceiling(generated, monkeypatch):
+    inverse = vst.inverse
+    for name in ("ceiling", "ceiling_errors"):
+        records = stripe_records(generated[name], monkeypatch)
+        expected = decoder.run(generated[name]).output
+        monkeypatch.setattr(vst, "inverse", lambda x, a, b, c, black, ceiling=0: inverse(x, a, b, c, black))
+        output = decoder.run(generated[name]).output
+        monkeypatch.setattr(vst, "inverse", inverse)
+        for stripe, (config, _) in enumerate(records):
+            changed = sum(a[0] != b[0] for a, b in zip(expected[1024 * stripe:1024 * (stripe + 1)],
+                                                       output[1024 * stripe:1024 * (stripe + 1)]))
+            assert (changed > 0) == (config.ceiling == 1), (name, stripe, changed)
+
+
+def test_ceiling_error_case_count():
+    case, count = cases.ceiling_errors()
+    assert decoder.run(case["ceiling_errors"]).errors == count
