@@ -45,17 +45,14 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include tests/tests.mk
-include eco/bayer_phase/eco.mk
 include eco/spares/spares.mk
-include eco/pixel_ceiling/ceiling.mk
 
 # what CI runs on every landing
 # The checks that need no layout run one after another in a make of their own. Under make -j the
 # flow through placement then starts at once beside them and keeps its job slot between stages.
 # That make warns that -j1 resets its jobserver, which is intended.
 FUNCTION_CHECKS := signoff-function model-test check-cases ingress-check xprop xprop-selftest activity \
-  activity-selftest activity-idle activity-idle-selftest eco-model-test eco-bench spare-coverage-selftest \
-  ceiling-model-test ceiling-bench
+  activity-selftest activity-idle activity-idle-selftest spare-coverage-selftest
 LAYOUT_CHECKS := place check-bumps signoff-early check-floorplan check-floorplan-selftest
 
 function-checks: $(MACRO_LIBS)

@@ -12,26 +12,20 @@ VIEWS := $(VIEWS_OUT)/rdc.lef $(VIEWS_OUT)/rdc.v $(VIEWS_OUT)/rdc.gds \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/rdc_$(corner).lib $(VIEWS_OUT)/rdc_$(corner).spef) \
   $(VIEWS_MODES:%=$(VIEWS_OUT)/rdc_%.sdc)
 
-.PHONY: views views-eco views-ceiling
+.PHONY: views views-spares
 
 views: $(VIEWS)
 
-# From the frozen flow's files, make views also writes those of ECO 1's database into
-# $(VIEWS_OUT)/eco, building the ECO first where it is out of date.
-ECO_VIEWS_SOURCE := build/eco/bayer_phase
-
-# ECO 2's database, the one to tape out, goes into $(VIEWS_OUT)/ceiling in the same way.
-CEIL_VIEWS_SOURCE := build/eco/pixel_ceiling
+# From the flow's files, make views also writes those of the spare database, the one to tape
+# out, into $(VIEWS_OUT)/spares, building it first where it is out of date.
+SPARE_VIEWS_SOURCE := build/spares
 
 ifeq ($(VIEWS_SOURCE),$(FLOW_RUN))
-views: views-eco views-ceiling
+views: views-spares
 endif
 
-views-eco: $(ECO_VIEWS_SOURCE)/final.gds
-	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT)/eco
-
-views-ceiling: $(CEIL_VIEWS_SOURCE)/final.gds
-	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(CEIL_VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT)/ceiling
+views-spares: $(SPARE_VIEWS_SOURCE)/final.gds
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(SPARE_VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT)/spares
 
 # The OpenROAD runs rerun when the content of their inputs changes, as the flow's stages do, with
 # their digests kept beside the views. The copies follow file dates.

@@ -1,13 +1,13 @@
 include = ["signoff/rdc.limits.toml", "signoff/power_sources.toml"]
 
-# spare cells on ECO 1's final database, whose function is ECO 1's
-design = "build/eco/bayer_phase/src/design.json"
+# spare cells on the flow's final database
+design = "design.json"
 
 # a flat layout of 76,000 cells and 12 macros outruns the default time-outs
 patience = 4
 
 [files]
-synth = "build/eco/bayer_phase/synth.v"
+synth = "build/rdc/synth.v"
 odb = "build/spares/final.odb"
 gds = "build/spares/final.gds"
 
@@ -76,11 +76,11 @@ reason = "fail bits are held once the run is done and captured by the TAP only w
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-reason = "each asynchronous reset is asserted at once and released through its domain's two-stage reset synchroniser"
+reason = "each reset is sampled by its domain's two-stage synchroniser and acts synchronously"
 
 # ECO 1's final database, to which the spares add cells and tie nets only
 [frozen]
-start = "build/eco/bayer_phase/final.odb"
+start = "build/rdc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*_SDFHx1_*"]
 reason = "the spare field adds cells in free sites and their tie nets, and removes only the fill that they cover; its 108 spare flops are registers that the logic and clock-tree items count as added, with their clock pins tied low and on no tree"

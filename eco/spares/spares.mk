@@ -5,18 +5,18 @@ SPARE_PLAN_SCRIPTS := $(SPARE_DIR)/spare_plan.py $(SPARE_DIR)/layout.py $(SPARE_
 
 .PHONY: spares spares-gds spare-coverage spare-coverage-selftest signoff-spares gds-xor
 
-# stages on ECO 1's final database, each run by its own OpenROAD session
+# stages on the flow's final database, each run by its own OpenROAD session
 STAGE_OPENROAD = ECO_STAGE_DIR=$(2) ECO_STAGE_INPUT=$(3) /usr/bin/time -f '%e s' -o $(2)/logs/$(notdir $(1)).time openroad -no_init -exit \
   -threads $(FLOW_THREADS) -log $(2)/logs/$(notdir $(1)).log $(1).tcl
 
-$(eval $(call stage_hash,spare_plan,$(ECO_BUILD)/final.def $(SPARE_PLAN_SCRIPTS)))
-$(eval $(call stage_hash,spare_place,$(ECO_BUILD)/final.odb $(SPARE_BUILD)/plan.tcl $(SPARE_DIR)/spares_place.tcl $(BACKEND_COMMON)))
+$(eval $(call stage_hash,spare_plan,$(FLOW_RUN)/final.def $(SPARE_PLAN_SCRIPTS)))
+$(eval $(call stage_hash,spare_place,$(FLOW_RUN)/final.odb $(SPARE_BUILD)/plan.tcl $(SPARE_DIR)/spares_place.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,spare_route,$(SPARE_BUILD)/2_groute.odb $(SPARE_DIR)/route.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,spare_finish,$(SPARE_BUILD)/3_route.odb $(SPARE_DIR)/finish.tcl $(BACKEND_COMMON)))
 
 $(SPARE_BUILD)/plan.tcl $(SPARE_BUILD)/clusters.csv &: $(FLOW_HASH)/spare_plan
 	@mkdir -p $(SPARE_BUILD)/logs
-	cd $(SPARE_DIR) && $(PYTHON) spare_plan.py $(CURDIR)/$(ECO_BUILD)/final.def \
+	cd $(SPARE_DIR) && $(PYTHON) spare_plan.py $(CURDIR)/$(FLOW_RUN)/final.def \
 	  --tcl $(CURDIR)/$(SPARE_BUILD)/plan.tcl --clusters $(CURDIR)/$(SPARE_BUILD)/clusters.csv
 
 $(SPARE_BUILD)/2_groute.odb: $(FLOW_HASH)/spare_place
@@ -30,7 +30,7 @@ spares: $(SPARE_BUILD)/final.odb
 $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_BUILD)/final.spef &: $(FLOW_HASH)/spare_finish
 	$(call STAGE_OPENROAD,$(SPARE_DIR)/finish,$(SPARE_BUILD),$(SPARE_BUILD)/3_route.odb)
 
-# GDS of a stage folder, as ECO 1's
+# GDS of a stage folder, as the flow's
 define stage_gds
 $(eval $(call stage_hash,$(1)_gds,$(2)/final.def scripts/stream_gds.py $(SPARE_DIR)/spares.mk))
 
@@ -69,18 +69,23 @@ signoff-spares: $(SPARE_BUILD)/final.gds $(MACRO_LIBS)
 	$(MAKE) --no-print-directory slvt-check CHECK_DB=$(SPARE_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(SPARE_BUILD)/final.v SCAN_OUT=build/scan/spares || status=1; \
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(SPARE_BUILD)/final.v XPROP_OUT=build/xprop/spares || status=1; \
-	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(SPARE_BUILD)/final.v GATESIM_OUT=build/gatesim/spares \
-	  BENCH_TB=$(ECO_SRC)/tb/rdc_tb.sv || status=1; \
-	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(SPARE_BUILD)/final.v ACTIVITY_OUT=build/activity/spares \
-	  BENCH_TB=$(ECO_SRC)/tb/rdc_tb.sv || status=1; \
+	$(MAKE) --no-print-directory gatesim-final GATESIM_NETLIST=$(SPARE_BUILD)/final.v GATESIM_OUT=build/gatesim/spares || status=1; \
+	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(SPARE_BUILD)/final.v ACTIVITY_OUT=build/activity/spares || status=1; \
 	$(MAKE) --no-print-directory ir-notes FLOW_RUN=$(SPARE_BUILD) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) IR_RUN=$(SPARE_IR_RUN) || status=1; \
 	exit $$status
 
 # the spares join no chain
-$(SPARE_BUILD)/scan_chains.csv: $(ECO_BUILD)/scan_chains.csv
+$(SPARE_BUILD)/scan_chains.csv: $(FLOW_RUN)/scan_chains.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
 # geometry of two GDS files, layer by layer (GDS_FIRST=... GDS_SECOND=...)
 gds-xor:
 	$(PYTHON) scripts/gds_xor.py $(GDS_FIRST) $(GDS_SECOND) --threads $(FLOW_THREADS)
+
+# both databases
+# With make -j 2 the two sign-off runs go side by side. The cell models that both runs' own checks
+# simulate with are built first, once.
+signoff: signoff-frozen signoff-spares
+
+signoff-frozen signoff-spares: $(SCAN_MODELS)

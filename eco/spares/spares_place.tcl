@@ -4,7 +4,7 @@ set eco build/spares
 set reports $eco/reports
 file mkdir $reports
 
-read_db build/eco/bayer_phase/final.odb
+read_db build/rdc/final.odb
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $eco/plan.tcl
