@@ -143,7 +143,7 @@ The specification caps the insertion delay of ``clk_core`` at 350 ps and its ske
 Resets
 ======
 
-Each clock domain has its own active-low reset. ``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released through a two-stage synchronizer of their own clock. ``test_trst_n`` resets the TAP asynchronously.
+Each clock domain has its own active-low reset. ``rst_core_n`` and ``rst_fabric_n`` are sampled by a two-stage synchronizer of their own clock and act from the second or third rising edge after the pin changes. Each must be held low for at least two cycles of its running clock. ``test_trst_n`` resets the TAP asynchronously.
 
 At power-up the SoC asserts all three resets with the clocks running, and holds ``rst_core_n`` for at least 6 ``clk_core`` cycles and ``rst_fabric_n`` for at least 6 ``clk_fabric`` cycles. The two may be released in either order. The FIFO between the two domains leaves its flush through a handshake of its own, and ``s_axis_tready`` stays low until that handshake has ended. Before the first frame header the SoC sends all four configuration sections, because a frame header is rejected while the configuration is incomplete.
 
@@ -218,7 +218,7 @@ Memory BIST runs March C- on all 12 macros in parallel at ``clk_core`` and is dr
 #. Load the TAP instruction MBIST (``0100``), then shift the 16-bit MBIST register with bit 0 set. Update-DR raises the run request and starts the run.
 #. Capture and shift the register until bit 0 (done) reads 1. Bits 13:2 then hold one fail flag per macro, in the order of the Interface manual (section Test access port).
 #. Shift the register with bit 0 clear to drop the run request.
-#. Stop the two clocks, set ``test_mbist`` to 0, restart them and assert ``rst_core_n``. A core reset is required after the mode, because BIST has overwritten every macro, the FIFO included.
+#. Stop the two clocks, set ``test_mbist`` to 0, assert ``rst_core_n``, restart the clocks and hold ``rst_core_n`` for at least six ``clk_core`` cycles. A core reset is required after the mode, because BIST has overwritten every macro, the FIFO included.
 
 In the ``mbist`` mode the FIFO macro's write clock is switched to ``clk_core`` by a static clock mux, the core side serves no stream data, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low. ``test_mbist`` falling or a TAP reset during a run aborts it.
 

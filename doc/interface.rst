@@ -176,12 +176,12 @@ Budgets count from the mean clock arrival at the registers. Inputs are driven by
 Stream ingress
 ==============
 
-``s_axis_*`` is an AXI4-Stream slave without ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``. A beat is accepted in a ``clk_fabric`` cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both high. ``s_axis_tready`` is low during either functional reset and until the FIFO flush handshake has ended, and it is low while the FIFO is full. After a core reset alone, the block accepts and drops the rest of a packet that was cut by the reset, up to and including its ``tlast``. After a fabric reset the master must start with a packet header. Beats accepted in the two or three fabric cycles before the fabric side sees a core reset are lost.
+``s_axis_*`` is an AXI4-Stream slave without ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser``. A beat is accepted in a ``clk_fabric`` cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both high. ``s_axis_tready`` is low from the fabric side's first sight of either functional reset (for ``rst_fabric_n``, the second or third rising edge of ``clk_fabric`` after it falls) until the FIFO flush handshake has ended, and it is low while the FIFO is full. After a core reset alone, the block accepts and drops the rest of a packet that was cut by the reset, up to and including its ``tlast``. After a fabric reset the master must start with a packet header. Beats accepted in the two or three fabric cycles before the fabric side sees a core reset are lost.
 
 Pixel output
 ============
 
-A beat is transferred in a ``clk_core`` cycle with ``pix_valid`` and ``pix_ready`` both high. While ``pix_ready`` is low, ``pix_valid``, ``pix_data``, ``pix_frame_start`` and ``pix_stripe_end`` hold. ``pix_ready`` may fall in any cycle, including on the last beat of a stripe and the first beat of a frame, and no beat is lost or repeated. ``pix_valid`` is low during a core reset. A stripe leaves as 1,024 beats, eight rows of 128 beats in raster order.
+A beat is transferred in a ``clk_core`` cycle with ``pix_valid`` and ``pix_ready`` both high. While ``pix_ready`` is low, ``pix_valid``, ``pix_data``, ``pix_frame_start`` and ``pix_stripe_end`` hold. ``pix_ready`` may fall in any cycle, including on the last beat of a stripe and the first beat of a frame, and no beat is lost or repeated. ``pix_valid`` falls at the second or third rising edge of ``clk_core`` after ``rst_core_n`` falls and stays low for the rest of the reset. A stripe leaves as 1,024 beats, eight rows of 128 beats in raster order.
 
 Status
 ======
@@ -231,7 +231,7 @@ The instruction register captures ``0001``. IDCODE is selected after a TAP reset
    * - 13
      - FIFO macro ``u_ingress.u_fifo_ram``
 
-A BIST run needs ``test_mbist`` high from before the run request rises until the fail flags have been read. A rising run request starts March C- on all 12 macros at ``clk_core``, and done rises when it ends. Done and the fail flags hold until the next start.
+A BIST run needs ``test_mbist`` high from before the run request rises until the fail flags have been read. A rising run request starts March C- on all 12 macros at ``clk_core``, and done rises when it ends. Done and the fail flags hold until the next start or a core reset.
 
 Requests that meet
 ==================
@@ -256,7 +256,7 @@ Requests that meet
    * - A BIST run and functional traffic
      - In the ``mbist`` mode every macro is on the BIST bus and functional traffic is not served. A core reset is required after leaving the mode.
    * - A TAP reset during a BIST run
-     - The run request falls and the run is aborted. Done stays low until a new run ends. Decoding is not affected by a TAP reset.
+     - A TAP reset, by ``test_trst_n`` or by TMS into Test-Logic-Reset, drops the run request and aborts the run. Done stays low until a new run ends. Decoding is not affected by a TAP reset.
    * - ``pix_ready`` low on the last beat of a stripe or the first beat of a frame
      - The beat and its flags hold until accepted. The configuration switch for the new frame takes place with its first beat, so no beat of either frame takes the other's settings.
    * - A fabric reset while a stripe is open

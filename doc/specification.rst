@@ -289,7 +289,7 @@ A code-block is scanned as columns of four coefficients. Bands of fewer than fou
 Bit-plane decoding
 ------------------
 
-Each coefficient has a significance flag, a sign and an 8-bit magnitude ``q``, all zero at the start of the code-block. Planes are decoded from p = P-1 down to 0, and inside a plane the columns in scan order j = 0, 1, and so on. Bits are read from the payload starting with bit 0 of the first payload word.
+Each coefficient has a significance flag, a sign and an 8-bit magnitude ``q``, all zero at the start of the code-block. Planes are decoded from p = P-1 down to 0, and inside a plane the columns in scan order j = 0, 1, and so on. Bits are read from the payload from bit 0 to bit 63 of each word, from the first payload word on.
 
 For column j the run test passes when no coefficient of columns j-1, j and j+1 is significant. Column j-1 contributes its state after the current plane, column j+1 its state after the previous plane, and a column outside the code-block counts as insignificant.
 
@@ -442,6 +442,8 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other in the ``func`` and ``mbist`` modes. In the ``shift`` mode the SoC's clock controller drives ``clk_core`` and ``clk_fabric`` with the 100 MHz test clock, so both are defined at 10 ns and the core tree carries no test clock mux.
 
+Each clock may run at any frequency up to its rated one and in any ratio to the others, except that a ``test_tck`` cycle must be shorter than a memory BIST run (section TAP), because the TAP reads done only after it has seen busy. The throughput figures hold at the rated frequencies.
+
 Resets
 ------
 
@@ -453,19 +455,21 @@ Each domain has an active-low reset pin (``rst_core_n``, ``rst_fabric_n``, ``tes
    * - Reset alone
      - Effect
    * - Core
-     - The core domain returns to its reset state. Stripes in flight are lost, ``pix_valid`` stays low during the reset, both configuration sets lose their sections, and the FIFO is flushed. The fabric side drops ``s_axis_tready`` and, if it had accepted part of a packet, it discards the rest of that packet up to and including its ``tlast`` after the flush, so the next word written is a packet header. Beats accepted in the two or three fabric cycles before the fabric side sees the core reset are lost with the flush.
+     - The core domain returns to its reset state. Stripes in flight are lost, ``pix_valid`` stays low during the reset, both configuration sets lose their sections, and the FIFO is flushed. The parser is idle, with no frame open, and is not discarding, so a stripe header or code-block that comes before the next frame header is malformed. The fabric side drops ``s_axis_tready`` and, if it had accepted part of a packet, it discards the rest of that packet up to and including its ``tlast`` after the flush, so the next word written is a packet header. Beats accepted in the two or three fabric cycles before the fabric side sees the core reset are lost with the flush.
    * - Fabric
      - The AXI side returns to its reset state and the FIFO is flushed. The master must restart its stream at a packet header. The parser completes an open stripe as for a malformed packet, pulses ``stat_error`` if a frame was unfinished, marks every configuration section as missing and discards until the next frame header. The current set and the open flag are kept. Stripes already dispatched leave in full.
    * - Test
-     - The TAP returns to Test-Logic-Reset and a BIST run in progress is aborted. Decoding carries on.
+     - A TAP reset, by ``test_trst_n`` or by TMS into Test-Logic-Reset, drops the run request and aborts a BIST run in progress. Decoding carries on.
 
-The two sides of the FIFO leave a flush through a four-phase handshake. The side in reset raises a request and freezes its pointer. The other side, on the synchronized request, stops writing or reading, zeroes its own pointer and acknowledges. The requesting side zeroes its pointer only after it sees the acknowledge, waits until the zeroed pointer has passed the other side's synchronizer, and then drops its request. Both sides leave the flush only after request and acknowledge have both fallen. So no Gray pointer changes while the other side is using it, whatever the length of the reset.
+The two sides of the FIFO leave a flush through a four-phase handshake. The side in reset raises a request and freezes its pointer. The other side, on the synchronized request, stops writing or reading, zeroes its own pointer and acknowledges. The requesting side zeroes its pointer only after it sees the acknowledge, and then drops its request. The zeroed pointer and the falling request reach the other side through synchronizers of that side's clock, so the zero is seen there no later than the request's fall, whatever the clock ratio. Both sides leave the flush only after request and acknowledge have both fallen. So no Gray pointer changes while the other side is using it, whatever the length of the reset.
 
 - A side holds its request while its reset lasts and for four of its own cycles after zeroing its pointer, whichever ends later. A side in reset does not acknowledge, so the handshake ends only after both resets have ended.
 - A reset that comes before the previous acknowledge has fallen raises the request again at once. The other side then either sees a new request or is still flushing, so no word passes in between.
 - The core side pulses ``flush`` once on first seeing the fabric request while out of reset, which includes the end of a core reset that overlapped a fabric reset. No word is offered in the cycle of the pulse, and words taken before it belong to the flushed stream.
 - At power-up both resets must be held for at least six cycles of their own clock.
-- In the ``mbist`` mode the core side reads and offers nothing, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low. Words that the parser has read from the FIFO but not yet parsed when a flush arrives are dropped with the FIFO contents. ``s_axis_tready`` is low from the fabric side's first sight of either reset until the handshake ends. No port accepts a transfer while the logic behind it is in reset.
+- In the ``mbist`` mode the core side reads and offers nothing, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low.
+- Words that the parser has read from the FIFO but not yet parsed when a flush arrives are dropped with the FIFO contents. These are the last words accepted, at most 68: up to 64 in the FIFO and its input register, and up to four read ahead of the parser. Where the cut falls is free. A code-block cut by the flush is given zero words up to its length and decodes normally.
+- ``s_axis_tready`` is low from the fabric side's first sight of either reset until the handshake ends. No port accepts a transfer while the logic behind it is in reset.
 
 Modes
 -----
@@ -517,7 +521,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, captured as ``000
      - ``1111`` and every other code
      - 1 bit, captures 0
 
-Instruction and data-register updates and ``test_tdo`` change on the falling edge of ``test_tck``. The MBIST register captures done in bit 0, busy in bit 1 and one fail bit per macro in bits 13:2 (bank 0 to 3 of page 0, bank 0 to 3 of page 1, the line macros of levels 1, 2 and 3, then the FIFO). Update-DR loads bit 0 of the shifted value into the run request. A rising run request starts a March C- run on all 12 macros at ``clk_core``, a falling one aborts it, and done and the fail bits hold until the next start. After an Update-DR that raises the run request, the register reads done as 0 until the TAP has seen busy, so a previous run's result is never read as the new one. A run request that stays high through a core reset does not start a run until it falls and rises again, and ``test_mbist`` falling during a run aborts it. The request, done and busy cross between ``clk_test`` and ``clk_core`` through synchronizers, and the fail bits are read only while done is high.
+Instruction and data-register updates and ``test_tdo`` change on the falling edge of ``test_tck``. The MBIST register captures done in bit 0, busy in bit 1 and one fail bit per macro in bits 13:2 (bank 0 to 3 of page 0, bank 0 to 3 of page 1, the line macros of levels 1, 2 and 3, then the FIFO). Update-DR loads bit 0 of the shifted value into the run request. A rising run request starts a March C- run on all 12 macros at ``clk_core``, a falling one aborts it, and done and the fail bits hold until the next start or a core reset. Busy is high from the start of a run until done rises or the run is aborted. A run takes 1,282 ``clk_core`` cycles. After an Update-DR that raises the run request, the register reads done as 0 until the TAP has seen busy, so a previous run's result is never read as the new one. A run request that stays high through a core reset does not start a run until it falls and rises again, and ``test_mbist`` falling or a core reset during a run aborts it. The request, done and busy cross between ``clk_test`` and ``clk_core`` through synchronizers, and the fail bits are read only while done is high.
 
 Memory BIST
 -----------

@@ -74,4 +74,4 @@ reason = "fail bits are held once the run is done and captured by the TAP only w
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-reason = "each asynchronous reset is asserted at once and released through its domain's two-stage reset synchroniser"
+reason = "each reset is sampled by its domain's two-stage synchroniser and acts synchronously"
