@@ -492,6 +492,57 @@ def ceiling_errors():
     return {"ceiling_errors": packets_to_beats(packets)}, count
 
 
+# configuration packets in a worst-case stream
+
+def worst_stripe(rng):
+    """Eight planes and ten payload words in every code-block."""
+    return [(band, index, planes, payload + [0] * (codeblock.MAX_BLOCK_WORDS - len(payload)))
+            for band, index, planes, payload in encoder.virus_stripe(rng)]
+
+
+def next_black(rng, config, channel):
+    config = config.copy()
+    level = config.black[channel]
+    while level == config.black[channel]:
+        level = rng.randrange(0, 4096)
+    config.black[channel] = level
+    return config
+
+
+def sensor_config(rng):
+    config = workload_config(rng)
+    config.virus = 0
+    return config
+
+
+def config_early():
+    rng = random.Random(1313)
+    config = sensor_config(rng)
+    packets = stream.config_packets(config)
+
+    # from the second frame on, the next frame's channel terms right after the frame header
+    for frame in range(4):
+        packets.append(stream.frame_packet(2))
+        if frame:
+            config = next_black(rng, config, frame % 4)
+            packets.append(stream.config_packet(config, stream.SECTION_CHANNEL))
+        packets += stripes_packets([worst_stripe(rng) for _ in range(2)])
+    return {"config_early": packets_to_beats(packets)}
+
+
+def config_between():
+    rng = random.Random(1414)
+    config = sensor_config(rng)
+    packets = []
+
+    # every section before every frame header, as a sensor mode change sends them
+    for frame in range(8):
+        if frame:
+            config = next_black(rng, config, frame % 4)
+        packets += stream.frame_packets([worst_stripe(rng)], config)
+    return {"config_between": packets_to_beats(packets)}
+
+
 # files
 
 def expected(beats):
@@ -525,6 +576,8 @@ def all_cases():
     cases.update(ceiling())
     ceiling_error_beats, _ = ceiling_errors()
     cases.update(ceiling_error_beats)
+    cases.update(config_early())
+    cases.update(config_between())
     return cases
 
 

@@ -5,6 +5,9 @@ module rdc_tb;
   localparam int STREAM_DEPTH = 65536;
   localparam int PIXEL_DEPTH = 65536;
   localparam int STRIPE_BEATS = 1024;
+  localparam int STRIPE_PERIOD_LIMIT = 1150;
+  localparam int START_POINTS = 8;
+  localparam int START_STEP = 2;
   localparam int IDLE_LIMIT = 6000;
   localparam int QUIET_CYCLES = 1500;
   localparam int BIST_POLLS = 100;
@@ -347,7 +350,11 @@ module rdc_tb;
       fail("s_axis_tready never dropped for a core reset");
   endtask
 
+  longint fabric_cycle = 0;
+  string period_misses = "";
+
   always @(posedge clk_fabric) begin
+    fabric_cycle++;
     check_ready();
     drive_stream();
   end
@@ -620,6 +627,44 @@ module rdc_tb;
     wait_stream_sent();
     wait_output(1'b0);
     check_errors(0);
+  endtask
+
+  // stripe period with configuration packets at the frame boundaries
+  // The period at a frame boundary moves by a few cycles with the fabric cycle in which the stream
+  // starts, so the case is run from several start points a few fabric cycles apart.
+  task automatic run_period_case(input string name);
+    int base;
+    int beats;
+    longint worst;
+    base = 0;
+    beats = 0;
+    worst = 0;
+    case_name = name;
+    load_case(name, 1'b1, base, beats);
+    gap_percent = 0;
+    random_ready = 1'b0;
+    for (int point = 0; point < START_POINTS; point++) begin
+      begin_phase(1'b1);
+      stripe_cycles = 0;
+      while (fabric_cycle % (START_POINTS * START_STEP) != point * START_STEP)
+        @(negedge clk_fabric);
+      start_stream(base, base + beats);
+      run_case();
+      if (stripe_starts != int'(case_counts[3]))
+        fail($sformatf("start point %0d: %0d stripes seen, expected %0d", point, stripe_starts, case_counts[3]));
+      if (stripe_cycles > worst)
+        worst = stripe_cycles;
+    end
+    $display("%s: stripe period at most %0d cycles over %0d start points", name, worst, START_POINTS);
+    if (worst > longint'(STRIPE_PERIOD_LIMIT))
+      period_misses = (period_misses == "") ? $sformatf("%s %0d cycles", name, worst)
+                                            : $sformatf("%s, %s %0d cycles", period_misses, name, worst);
+  endtask
+
+  task automatic check_period_misses();
+    case_name = "";
+    if (period_misses != "")
+      fail($sformatf("stripe period over the limit of %0d cycles (%s)", STRIPE_PERIOD_LIMIT, period_misses));
   endtask
 
   // another case in the same run, once the output of the one before has left in full
@@ -939,6 +984,8 @@ module rdc_tb;
       end
       "mbist":
         test_mbist = 1'b1;
+      "config_early", "config_between":
+        ;
       default:
         fail($sformatf("unknown +test=%s", test_name));
     endcase
@@ -952,6 +999,8 @@ module rdc_tb;
     if (test_name == "workload")
       watchdog_ns = 150000.0 * core_period;
     else if (test_name == "frames")
+      watchdog_ns = 500000.0 * core_period;
+    else if (test_name == "config_early" || test_name == "config_between")
       watchdog_ns = 200000.0 * core_period;
     else if (test_name == "saturation")
       watchdog_ns = 250000.0 * core_period;
@@ -978,12 +1027,15 @@ module rdc_tb;
       "mbist":
         run_mbist();
 
-      // frame case, then the Bayer phase cases
+      // frame case, the Bayer phase cases, then the stripe period with configuration packets
       "frames": begin
         run_case();
         run_next_case("phase", 1'b0);
         run_next_case("phase", 1'b1);
         run_next_case("phase_errors", 1'b1);
+        run_period_case("config_early");
+        run_period_case("config_between");
+        check_period_misses();
       end
 
       // saturation case, then the pixel ceiling cases
@@ -994,6 +1046,11 @@ module rdc_tb;
         run_next_case("ceiling", 1'b1);
         edge_wait = 0;
         run_next_case("ceiling_errors", 1'b1);
+      end
+
+      "config_early", "config_between": begin
+        run_period_case(test_name);
+        check_period_misses();
       end
       default:
         run_case();

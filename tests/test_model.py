@@ -145,7 +145,7 @@ def test_lane_writes_place_coefficients():
 # decoder on the committed cases
 
 CASE_NAMES = ("workload", "stalls", "planes", "errors", "saturation", "frames", "reset_a", "reset_b", "random", "phase",
-              "phase_errors", "ceiling", "ceiling_errors")
+              "phase_errors", "ceiling", "ceiling_errors", "config_early", "config_between")
 
 
 @pytest.fixture(scope="module")
@@ -761,3 +761,104 @@ def test_ceiling_cases_depend_on_the_ceiling(generated, monkeypatch):
 def test_ceiling_error_case_count():
     case, count = cases.ceiling_errors()
     assert decoder.run(case["ceiling_errors"]).errors == count
+
+
+# configuration packets in a worst-case stream
+
+def case_packets(case_beats):
+    packets = [[]]
+    for data, last in case_beats:
+        packets[-1].append(data)
+        if last:
+            packets.append([])
+    return packets[:-1]
+
+
+def black_changes(first, second):
+    assert (first.shifts, first.offsets, first.a, first.b, first.c, first.virus) == \
+        (second.shifts, second.offsets, second.a, second.b, second.c, second.virus)
+    return sum(x != y for x, y in zip(first.black, second.black))
+
+
+@pytest.mark.parametrize("name", ("config_early", "config_between"))
+def test_configuration_cases_are_worst_case(generated, name):
+    blocks = [packet for packet in case_packets(generated[name]) if stream.header_type(packet[0]) == stream.TYPE_BLOCK]
+    assert len(blocks) == 8 * codeblock.BLOCKS_PER_STRIPE
+    for packet in blocks:
+        assert stream.block_fields(stream.header_fields(packet[0]))[2] == 8
+        assert stream.header_length(packet[0]) == len(packet) - 1 == codeblock.MAX_BLOCK_WORDS
+
+
+def configuration_runs(case_beats):
+    """Sections of the configuration packets before each frame header, and after it up to the first stripe."""
+    before, after = [], []
+    pending = []
+    for packet in case_packets(case_beats):
+        kind = stream.header_type(packet[0])
+        if kind == stream.TYPE_CONFIG:
+            pending.append(stream.header_fields(packet[0]) & 0xF)
+        elif kind == stream.TYPE_FRAME:
+            before.append(pending)
+            pending = []
+        elif kind == stream.TYPE_STRIPE and len(after) < len(before):
+            after.append(pending)
+            pending = []
+        else:
+            assert not pending
+    return before, after
+
+
+def test_config_early_places_one_section_after_each_frame_header(generated):
+    before, after = configuration_runs(generated["config_early"])
+    assert before == [list(stream.SECTIONS), [], [], []]
+    assert after == [[]] + [[stream.SECTION_CHANNEL]] * 3
+
+
+def test_config_between_sends_every_section_before_each_frame(generated):
+    before, after = configuration_runs(generated["config_between"])
+    assert before == [list(stream.SECTIONS)] * 8
+    assert after == [[]] * 8
+
+
+def leaving_settings(case_beats, monkeypatch):
+    """Each stripe's set, and whether its pixels change with the set of the stripe before it."""
+    records = []
+    beats_of_stripe = decoder.Stripe.beats
+
+    def recording(self):
+        result = beats_of_stripe(self)
+        config = self.config
+        changed = None
+        if records:
+            self.config = records[-1][0]
+            changed = beats_of_stripe(self) != result
+            self.config = config
+        records.append((config, changed))
+        return result
+
+    monkeypatch.setattr(decoder.Stripe, "beats", recording)
+    model = decoder.run(case_beats)
+    monkeypatch.setattr(decoder.Stripe, "beats", beats_of_stripe)
+    assert model.errors == 0 and model.stripe_count == len(records) == 8
+    return records, model.tags
+
+
+def test_config_early_takes_each_packet_at_the_next_frame(generated, monkeypatch):
+    records, tags = leaving_settings(generated["config_early"], monkeypatch)
+    assert tags == [1, 1, 1, 1, 0, 0, 1, 1]
+    configs = [config for config, _ in records]
+    assert [black_changes(a, b) for a, b in zip(configs, configs[1:])] == [0, 0, 0, 1, 0, 1, 0]
+    assert [changed for _, changed in records][4::2] == [True, True]
+
+
+def test_config_between_changes_one_black_level_a_frame(generated, monkeypatch):
+    records, tags = leaving_settings(generated["config_between"], monkeypatch)
+    assert tags == [1, 0] * 4
+    configs = [config for config, _ in records]
+    assert [black_changes(a, b) for a, b in zip(configs, configs[1:])] == [1] * 7
+    assert all(changed for _, changed in records[1:])
+
+
+@pytest.mark.parametrize("name", ("config_early", "config_between"))
+def test_configuration_cases_meet_the_stripe_period_without_the_set_stall(generated, name):
+    assert max(schedule.periods(schedule.run(generated[name], 4))) <= 1150
