@@ -307,7 +307,7 @@ def phase():
     packets += frame[:48] + stream.config_packets(late) + frame[48:]
     packets += good_frame(rng, None, 1)
 
-    # one-stripe frames, so that each configuration waits for the set that it opens
+    # one-stripe frames, so that each configuration opens the set of a stripe still in the pipeline
     for column_phase, row_phase in ((0, 0), (1, 0), (0, 1), (1, 1), (0, 0)):
         packets += good_frame(rng, phase_config(rng, column_phase, row_phase), 1)
     return {"phase": packets_to_beats(packets)}
@@ -443,7 +443,7 @@ def ceiling():
     packets += frame[:48] + stream.config_packets(ceiling_config(rng, 0, 1, 0)) + frame[48:]
     packets += good_frame(rng, None, 1)
 
-    # one-stripe frames, so that each configuration waits for the set that it opens
+    # one-stripe frames, so that each configuration opens the set of a stripe still in the pipeline
     for ceiling_bit, (column_phase, row_phase) in zip((1, 0, 1, 1, 0, 1), PHASES + PHASES[:2]):
         packets += good_frame(rng, ceiling_config(rng, ceiling_bit, column_phase, row_phase), 1)
     return {"ceiling": packets_to_beats(packets)}

@@ -38,7 +38,7 @@ def fifo_times():
 def run(beats, lanes):
     """First-pixel cycle of every stripe, for a stream of legal packets and pix_ready held high.
 
-    Bank conflicts and the configuration-set stall are not modelled.
+    Bank conflicts are not modelled.
     """
     arrival, read = fifo_times()
     lane_free = [0] * lanes

@@ -80,27 +80,30 @@ module rdc #(
   logic         config_current;
   logic         config_opened;
   logic         config_complete;
-  logic [1:0]   set_in_use;
   logic [39:0]  shift_set0;
   logic [39:0]  shift_set1;
   logic [159:0] offset_set0;
   logic [159:0] offset_set1;
-  logic [255:0] channel_set0;
-  logic [255:0] channel_set1;
-  logic [1:0]   phase_set0;
-  logic [1:0]   phase_set1;
-  logic         ceiling_set0;
-  logic         ceiling_set1;
+  logic [255:0] channel_bank0;
+  logic [255:0] channel_bank1;
+  logic [255:0] channel_bank2;
+  logic [1:0]   phase_bank0;
+  logic [1:0]   phase_bank1;
+  logic [1:0]   phase_bank2;
+  logic         ceiling_bank0;
+  logic         ceiling_bank1;
+  logic         ceiling_bank2;
+  logic [1:0]   stripe_bank;
+  logic         stripe_bank_free;
   logic         stripe_open;
   logic         stripe_open_tag;
   logic         stripe_close;
-  logic         stripe_close_tag;
+  logic [1:0]   stripe_close_tag;
 
   // parser to band buffer
   logic stripe_request;
   logic stripe_grant;
   logic stripe_page;
-  logic stripe_tag;
   logic stripe_first;
 
   // parser to lanes
@@ -127,7 +130,7 @@ module rdc #(
 
   // band buffer to lifting levels
   logic [1:0]   l1_page_ready;
-  logic [1:0]   l1_page_tag;
+  logic [3:0]   l1_page_tag;
   logic [1:0]   l1_page_first;
   logic         l1_page_done;
   logic         l1_page_done_page;
@@ -139,7 +142,7 @@ module rdc #(
   logic [255:0] l1_read_data;
 
   logic [1:0]   l2_page_ready;
-  logic [1:0]   l2_page_tag;
+  logic [3:0]   l2_page_tag;
   logic [1:0]   l2_page_first;
   logic         l2_page_done;
   logic         l2_page_done_page;
@@ -151,7 +154,7 @@ module rdc #(
   logic [255:0] l2_read_data;
 
   logic [1:0]   l3_page_ready;
-  logic [1:0]   l3_page_tag;
+  logic [3:0]   l3_page_tag;
   logic [1:0]   l3_page_first;
   logic         l3_page_done;
   logic         l3_page_done_page;
@@ -177,7 +180,7 @@ module rdc #(
   logic [2:0]  pixel_row;
   logic        pixel_first;
   logic        pixel_last;
-  logic        pixel_tag;
+  logic [1:0]  pixel_tag;
 
   // TAP to BIST
   logic        mbist_run;
@@ -237,7 +240,6 @@ module rdc #(
     .config_current(config_current),
     .config_opened(config_opened),
     .config_complete(config_complete),
-    .set_in_use(set_in_use),
     .shift_set0(shift_set0),
     .shift_set1(shift_set1),
     .offset_set0(offset_set0),
@@ -245,7 +247,6 @@ module rdc #(
     .stripe_request(stripe_request),
     .stripe_grant(stripe_grant),
     .stripe_page(stripe_page),
-    .stripe_tag(stripe_tag),
     .stripe_first(stripe_first),
     .stripe_open(stripe_open),
     .stripe_open_tag(stripe_open_tag),
@@ -282,17 +283,21 @@ module rdc #(
     .config_current(config_current),
     .config_opened(config_opened),
     .config_complete(config_complete),
-    .set_in_use(set_in_use),
     .shift_set0(shift_set0),
     .shift_set1(shift_set1),
     .offset_set0(offset_set0),
     .offset_set1(offset_set1),
-    .channel_set0(channel_set0),
-    .channel_set1(channel_set1),
-    .phase_set0(phase_set0),
-    .phase_set1(phase_set1),
-    .ceiling_set0(ceiling_set0),
-    .ceiling_set1(ceiling_set1),
+    .stripe_bank(stripe_bank),
+    .stripe_bank_free(stripe_bank_free),
+    .channel_bank0(channel_bank0),
+    .channel_bank1(channel_bank1),
+    .channel_bank2(channel_bank2),
+    .phase_bank0(phase_bank0),
+    .phase_bank1(phase_bank1),
+    .phase_bank2(phase_bank2),
+    .ceiling_bank0(ceiling_bank0),
+    .ceiling_bank1(ceiling_bank1),
+    .ceiling_bank2(ceiling_bank2),
     .virus(virus)
   );
 
@@ -342,7 +347,8 @@ module rdc #(
     .stripe_request(stripe_request),
     .stripe_grant(stripe_grant),
     .stripe_page(stripe_page),
-    .stripe_tag(stripe_tag),
+    .stripe_bank(stripe_bank),
+    .stripe_bank_free(stripe_bank_free),
     .stripe_first(stripe_first),
     .l1_page_ready(l1_page_ready),
     .l1_page_tag(l1_page_tag),
@@ -515,12 +521,15 @@ module rdc #(
     .pixel_first(pixel_first),
     .pixel_last(pixel_last),
     .pixel_tag(pixel_tag),
-    .channel_set0(channel_set0),
-    .channel_set1(channel_set1),
-    .phase_set0(phase_set0),
-    .phase_set1(phase_set1),
-    .ceiling_set0(ceiling_set0),
-    .ceiling_set1(ceiling_set1),
+    .channel_bank0(channel_bank0),
+    .channel_bank1(channel_bank1),
+    .channel_bank2(channel_bank2),
+    .phase_bank0(phase_bank0),
+    .phase_bank1(phase_bank1),
+    .phase_bank2(phase_bank2),
+    .ceiling_bank0(ceiling_bank0),
+    .ceiling_bank1(ceiling_bank1),
+    .ceiling_bank2(ceiling_bank2),
     .pix_out(pix_data),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),

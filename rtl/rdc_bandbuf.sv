@@ -19,11 +19,12 @@ module rdc_bandbuf
   input  logic                stripe_request,
   output logic                stripe_grant,
   output logic                stripe_page,
-  input  logic                stripe_tag,
+  input  logic [1:0]          stripe_bank,
+  input  logic                stripe_bank_free,
   input  logic                stripe_first,
 
   output logic [1:0]          l1_page_ready,
-  output logic [1:0]          l1_page_tag,
+  output logic [3:0]          l1_page_tag,
   output logic [1:0]          l1_page_first,
   input  logic                l1_page_done,
   input  logic                l1_page_done_page,
@@ -35,7 +36,7 @@ module rdc_bandbuf
   output logic [255:0]        l1_read_data,
 
   output logic [1:0]          l2_page_ready,
-  output logic [1:0]          l2_page_tag,
+  output logic [3:0]          l2_page_tag,
   output logic [1:0]          l2_page_first,
   input  logic                l2_page_done,
   input  logic                l2_page_done_page,
@@ -47,7 +48,7 @@ module rdc_bandbuf
   output logic [255:0]        l2_read_data,
 
   output logic [1:0]          l3_page_ready,
-  output logic [1:0]          l3_page_tag,
+  output logic [3:0]          l3_page_tag,
   output logic [1:0]          l3_page_first,
   input  logic                l3_page_done,
   input  logic                l3_page_done_page,
@@ -153,7 +154,7 @@ module rdc_bandbuf
   logic             claim_page;
   logic [1:0]       level_done [1:3];
   logic [1:0]       page_free;
-  logic [1:0]       page_tag;
+  logic [3:0]       page_tag;
   logic [1:0]       page_first;
 
   // level requests
@@ -403,7 +404,7 @@ module rdc_bandbuf
 
   // page claim and release
   assign page_free = level_done[1] & level_done[2] & level_done[3];
-  assign stripe_grant = stripe_request & page_free[claim_page];
+  assign stripe_grant = stripe_request & page_free[claim_page] & stripe_bank_free;
   assign stripe_page = claim_page;
 
   always_ff @(posedge clk) begin
@@ -432,7 +433,10 @@ module rdc_bandbuf
       page_first <= '0;
     end
     else if (stripe_grant) begin
-      page_tag[claim_page] <= stripe_tag;
+      for (int page = 0; page < 2; page++) begin
+        if (claim_page == 1'(page))
+          page_tag[2*page +: 2] <= stripe_bank;
+      end
       page_first[claim_page] <= stripe_first;
     end
   end

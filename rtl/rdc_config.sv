@@ -16,22 +16,26 @@ module rdc_config
   input  logic         stripe_open,
   input  logic         stripe_open_tag,
   input  logic         stripe_close,
-  input  logic         stripe_close_tag,
+  input  logic [1:0]   stripe_close_tag,
 
   output logic         config_current,
   output logic         config_opened,
   output logic         config_complete,
-  output logic [1:0]   set_in_use,
   output logic [39:0]  shift_set0,
   output logic [39:0]  shift_set1,
   output logic [159:0] offset_set0,
   output logic [159:0] offset_set1,
-  output logic [255:0] channel_set0,
-  output logic [255:0] channel_set1,
-  output logic [1:0]   phase_set0,
-  output logic [1:0]   phase_set1,
-  output logic         ceiling_set0,
-  output logic         ceiling_set1,
+  output logic [1:0]   stripe_bank,
+  output logic         stripe_bank_free,
+  output logic [255:0] channel_bank0,
+  output logic [255:0] channel_bank1,
+  output logic [255:0] channel_bank2,
+  output logic [1:0]   phase_bank0,
+  output logic [1:0]   phase_bank1,
+  output logic [1:0]   phase_bank2,
+  output logic         ceiling_bank0,
+  output logic         ceiling_bank1,
+  output logic         ceiling_bank2,
   output logic         virus
 );
 
@@ -45,7 +49,15 @@ module rdc_config
   logic [1:0] phases [2];
   logic       ceilings [2];
   logic [3:0] received;
-  logic [2:0] in_flight [2];
+
+  logic [255:0] bank_channels [3];
+  logic [1:0]   bank_phases [3];
+  logic         bank_ceilings [3];
+  logic [255:0] open_channels;
+  logic [1:0]   open_phase;
+  logic         open_ceiling;
+  logic [2:0]   next_bank;
+  logic [2:0]   in_flight;
 
   logic write_shift;
   logic write_control;
@@ -156,19 +168,58 @@ module rdc_config
       else if (target && config_open)
         ceilings[set] <= ceilings[1-set];
     end
+  end
 
-    // stripes of this set between page grant and last pixel beat
+  // output settings of the opening stripe's set
+  assign open_channels = ({256{~stripe_open_tag}} & channels[0]) | ({256{stripe_open_tag}} & channels[1]);
+  assign open_phase = ({2{~stripe_open_tag}} & phases[0]) | ({2{stripe_open_tag}} & phases[1]);
+  assign open_ceiling = (~stripe_open_tag & ceilings[0]) | (stripe_open_tag & ceilings[1]);
+
+  // output banks
+  // Each stripe takes the next bank in turn at its page grant and holds it until stripe close, so
+  // either set can be rewritten while stripes of that set are still leaving. Two pages and one
+  // leaving stripe make at most three stripes, so the grant's wait for a free bank is a safeguard
+  // that normal operation never meets.
+  for (genvar bank = 0; bank < 3; bank++) begin : bank_gen
+    logic load;
+
+    assign load = stripe_open & next_bank[bank];
+
     always_ff @(posedge gated_clk) begin
-      if (!rst_n)
-        in_flight[set] <= 3'd0;
-      else if (stripe_open && stripe_open_tag == 1'(set) && !(stripe_close && stripe_close_tag == 1'(set)))
-        in_flight[set] <= in_flight[set] + 3'd1;
-      else if (stripe_close && stripe_close_tag == 1'(set) && !(stripe_open && stripe_open_tag == 1'(set)))
-        in_flight[set] <= in_flight[set] - 3'd1;
+      bank_channels[bank] <= ({256{load}} & open_channels)
+                           | ({256{~load}} & bank_channels[bank]);
     end
 
-    assign set_in_use[set] = in_flight[set] != 3'd0;
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        bank_phases[bank] <= open_phase;
+        bank_ceilings[bank] <= open_ceiling;
+      end
+    end
+
+    // one stripe at most, since the grant waits while the bank is taken
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n)
+        in_flight[bank] <= 1'b0;
+      else if (load)
+        in_flight[bank] <= 1'b1;
+      else if (stripe_close && stripe_close_tag == 2'(bank))
+        in_flight[bank] <= 1'b0;
+    end
   end
+
+  // one-hot bank order 0, 1, 2
+  // The ring moves with stripe_open, a cycle after the grant that read it. That is safe because
+  // a stripe header always lies between two grants.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      next_bank <= 3'b001;
+    else if (stripe_open)
+      next_bank <= {next_bank[1:0], next_bank[2]};
+  end
+
+  assign stripe_bank = {next_bank[2], next_bank[1]};
+  assign stripe_bank_free = ~|(next_bank & in_flight);
 
   // a section counts once its last word is written by a packet that ends correctly
   always_comb begin
@@ -207,11 +258,14 @@ module rdc_config
   assign shift_set1 = shifts[1];
   assign offset_set0 = offsets[0];
   assign offset_set1 = offsets[1];
-  assign channel_set0 = channels[0];
-  assign channel_set1 = channels[1];
-  assign phase_set0 = phases[0];
-  assign phase_set1 = phases[1];
-  assign ceiling_set0 = ceilings[0];
-  assign ceiling_set1 = ceilings[1];
+  assign channel_bank0 = bank_channels[0];
+  assign channel_bank1 = bank_channels[1];
+  assign channel_bank2 = bank_channels[2];
+  assign phase_bank0 = bank_phases[0];
+  assign phase_bank1 = bank_phases[1];
+  assign phase_bank2 = bank_phases[2];
+  assign ceiling_bank0 = bank_ceilings[0];
+  assign ceiling_bank1 = bank_ceilings[1];
+  assign ceiling_bank2 = bank_ceilings[2];
 
 endmodule

@@ -7,7 +7,7 @@ module rdc_lift_level #(
   input  logic         virus,
 
   input  logic [1:0]   page_ready,
-  input  logic [1:0]   page_tag,
+  input  logic [3:0]   page_tag,
   input  logic [1:0]   page_first,
   output logic         page_done,
   output logic         page_done_page,
@@ -28,7 +28,7 @@ module rdc_lift_level #(
   output logic [2:0]   out_row,
   output logic         out_first,
   output logic         out_last,
-  output logic         out_tag,
+  output logic [1:0]   out_tag,
 
   input  logic         bist_enable,
   input  logic         bist_write,
@@ -257,7 +257,7 @@ module rdc_lift_level #(
   endgenerate
 
   // issue counters and stripe flags
-  logic stripe_tag;
+  logic [1:0] stripe_tag;
   logic stripe_first;
 
   always_ff @(posedge gated_clk) begin
@@ -265,7 +265,7 @@ module rdc_lift_level #(
       issue_row <= '0;
       issue_column <= '0;
       issue_page <= 1'b0;
-      stripe_tag <= 1'b0;
+      stripe_tag <= 2'd0;
       stripe_first <= 1'b0;
     end
     else if (issue) begin
@@ -276,7 +276,7 @@ module rdc_lift_level #(
           issue_page <= ~issue_page;
       end
       if (row_first && issue_column == '0) begin
-        stripe_tag <= page_tag[issue_page];
+        stripe_tag <= issue_page ? page_tag[3:2] : page_tag[1:0];
         stripe_first <= page_first[issue_page];
       end
     end
@@ -290,7 +290,7 @@ module rdc_lift_level #(
   logic                   pick_last;
   logic                   pick_odd;
   logic                   pick_write;
-  logic                   pick_tag;
+  logic [1:0]             pick_tag;
   logic                   pick_stripe_first;
 
   always_ff @(posedge gated_clk) begin
@@ -307,7 +307,7 @@ module rdc_lift_level #(
     pick_last <= row_last;
     pick_odd <= row_odd;
     pick_write <= needs_band;
-    pick_tag <= (row_first && issue_column == '0) ? page_tag[issue_page] : stripe_tag;
+    pick_tag <= (row_first && issue_column == '0) ? (issue_page ? page_tag[3:2] : page_tag[1:0]) : stripe_tag;
     pick_stripe_first <= (row_first && issue_column == '0) ? page_first[issue_page] : stripe_first;
   end
 
@@ -356,7 +356,7 @@ module rdc_lift_level #(
   logic                   fetch_last;
   logic                   fetch_odd;
   logic                   fetch_write;
-  logic                   fetch_tag;
+  logic [1:0]             fetch_tag;
   logic                   fetch_stripe_first;
 
   always_ff @(posedge gated_clk) begin
@@ -425,7 +425,7 @@ module rdc_lift_level #(
   logic [ROW_BITS-1:0]    even_row;
   logic                   even_first;
   logic                   even_odd;
-  logic                   even_tag;
+  logic [1:0]             even_tag;
   logic                   even_stripe_first;
 
   always_ff @(posedge gated_clk) begin
@@ -477,7 +477,7 @@ module rdc_lift_level #(
   logic                   column_end;
   logic                   column_even;
   logic [ROW_BITS-1:0]    column_row;
-  logic                   column_tag;
+  logic [1:0]             column_tag;
   logic                   column_stripe_first;
 
   always_ff @(posedge gated_clk) begin
@@ -507,7 +507,7 @@ module rdc_lift_level #(
   logic                tail_wait;
   logic                tail_pending;
   logic [ROW_BITS-1:0] tail_row;
-  logic                tail_tag;
+  logic [1:0]          tail_tag;
 
   assign even_x = even_sample(column_low, column_zero ? column_high : hold_high, column_high);
 
@@ -542,7 +542,7 @@ module rdc_lift_level #(
   logic [ROW_BITS-1:0] pair_row;
   logic                pair_first;
   logic                pair_last;
-  logic                pair_tag;
+  logic [1:0]          pair_tag;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
@@ -582,11 +582,11 @@ module rdc_lift_level #(
 
   generate
     if (FULL_RATE) begin : g_fifo
-      logic [37:0] fifo_entry [FIFO_DEPTH];
+      logic [38:0] fifo_entry [FIFO_DEPTH];
       logic [2:0]  fifo_write;
       logic [2:0]  fifo_read;
       logic [3:0]  fifo_count;
-      logic [37:0] head;
+      logic [38:0] head;
       logic        pop;
 
       assign pop = out_valid & out_ready;
@@ -617,7 +617,7 @@ module rdc_lift_level #(
       assign out_row = head[34:32];
       assign out_first = head[35];
       assign out_last = head[36];
-      assign out_tag = head[37];
+      assign out_tag = head[38:37];
       assign credit_return = pop;
       assign output_busy = pop;
 
@@ -675,7 +675,7 @@ module rdc_lift_level #(
       assign out_row = '0;
       assign out_first = 1'b0;
       assign out_last = 1'b0;
-      assign out_tag = 1'b0;
+      assign out_tag = 2'd0;
       assign credit_return = queue_read;
       assign output_busy = queue_landing | ((queue_count != 7'd0) & ~ll_out_valid) | (ll_out_valid & out_ready);
     end

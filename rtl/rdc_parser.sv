@@ -25,7 +25,6 @@ module rdc_parser
   input  logic               config_current,
   input  logic               config_opened,
   input  logic               config_complete,
-  input  logic [1:0]         set_in_use,
   input  logic [39:0]        shift_set0,
   input  logic [39:0]        shift_set1,
   input  logic [159:0]       offset_set0,
@@ -34,7 +33,6 @@ module rdc_parser
   output logic               stripe_request,
   input  logic               stripe_grant,
   input  logic               stripe_page,
-  output logic               stripe_tag,
   output logic               stripe_first,
   output logic               stripe_open,
   output logic               stripe_open_tag,
@@ -149,13 +147,13 @@ module rdc_parser
   logic [LANES-1:0] loading_lane;
   logic [LANES-1:0] loading_lane_next;
 
+  logic stripe_tag;
   logic [39:0] stripe_shifts;
   logic [159:0] stripe_offsets;
   logic [3:0] band_shift;
   logic [15:0] band_offset;
 
   logic settle;
-  logic other_in_use;
   logic dispatch;
   logic zero_block;
   logic abandon;
@@ -355,7 +353,6 @@ module rdc_parser
 
   // rdc_config outputs follow these pulses one cycle later
   assign settle = config_open | config_write | config_lost | frame_accept | config_flush;
-  assign other_in_use = config_current ? set_in_use[0] : set_in_use[1];
 
   // packet state
   always_comb begin
@@ -490,16 +487,14 @@ module rdc_parser
                 discard_next = 1'b1;
               end
             end else if (main_good_config) begin
-              if (config_opened || !other_in_use) begin
-                take = 1'b1;
-                config_open_next = ~config_opened;
-                config_section_next = main_data[1:0];
-                config_word_next = 2'd0;
-                mode_next = MODE_PAYLOAD;
-                payload_block_next = 1'b0;
-                words_left_next = main_data[51:48];
-                final_word_next = main_single;
-              end
+              take = 1'b1;
+              config_open_next = ~config_opened;
+              config_section_next = main_data[1:0];
+              config_word_next = 2'd0;
+              mode_next = MODE_PAYLOAD;
+              payload_block_next = 1'b0;
+              words_left_next = main_data[51:48];
+              final_word_next = main_single;
             end else if (discard && main_skippable) begin
               take = 1'b1;
               if (!main_last)

@@ -10,14 +10,17 @@ module rdc_vst (
   input  logic [2:0]   pixel_row,
   input  logic         pixel_first,
   input  logic         pixel_last,
-  input  logic         pixel_tag,
+  input  logic [1:0]   pixel_tag,
 
-  input  logic [255:0] channel_set0,
-  input  logic [255:0] channel_set1,
-  input  logic [1:0]   phase_set0,
-  input  logic [1:0]   phase_set1,
-  input  logic         ceiling_set0,
-  input  logic         ceiling_set1,
+  input  logic [255:0] channel_bank0,
+  input  logic [255:0] channel_bank1,
+  input  logic [255:0] channel_bank2,
+  input  logic [1:0]   phase_bank0,
+  input  logic [1:0]   phase_bank1,
+  input  logic [1:0]   phase_bank2,
+  input  logic         ceiling_bank0,
+  input  logic         ceiling_bank1,
+  input  logic         ceiling_bank2,
 
   output logic [31:0]  pix_out,
   output logic         pix_valid,
@@ -25,7 +28,7 @@ module rdc_vst (
   output logic         pix_frame_start,
   output logic         pix_stripe_end,
   output logic         stripe_close,
-  output logic         stripe_close_tag
+  output logic [1:0]   stripe_close_tag
 );
 
   function automatic logic [63:0] compress(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
@@ -102,12 +105,15 @@ module rdc_vst (
     return rows;
   endfunction
 
-  // terms of the channel of a row and column parity in the stripe's set
-  function automatic logic [63:0] channel_terms(input logic tag, input logic row_odd, input logic column_odd,
-                                                 input logic [255:0] set0, input logic [255:0] set1);
+  // terms of the channel of a row and column parity in the stripe's bank
+  function automatic logic [63:0] channel_terms(input logic [2:0] tag, input logic row_odd, input logic column_odd,
+                                                 input logic [255:0] bank0, input logic [255:0] bank1,
+                                                 input logic [255:0] bank2);
     logic [1:0] channel;
     channel = {row_odd, column_odd};
-    return tag ? set1[64*channel +: 64] : set0[64*channel +: 64];
+    return ({64{tag[0]}} & bank0[64*channel +: 64])
+         | ({64{tag[1]}} & bank1[64*channel +: 64])
+         | ({64{tag[2]}} & bank2[64*channel +: 64]);
   endfunction
 
   logic gated_clk;
@@ -129,35 +135,43 @@ module rdc_vst (
   assign pixel_ready = rst_n & advance;
   assign take = pixel_valid & pixel_ready;
 
-  // Bayer phase of the arriving beat's set
+  // Bayer phase of the arriving beat's bank
   // With an odd column phase the two pixels of a beat enter the datapaths swapped and leave in
-  // their own order, so datapath p always carries column parity p. A set is not written while a
+  // their own order, so datapath p always carries column parity p. A bank is not loaded while a
   // stripe with its tag is in the pipeline, so the phase read at input and at output agrees.
   logic [1:0] in_phase;
   logic       gain_column_phase;
 
-  assign in_phase = pixel_tag ? phase_set1 : phase_set0;
+  assign in_phase = ({2{pixel_tag == 2'd0}} & phase_bank0)
+                  | ({2{pixel_tag == 2'd1}} & phase_bank1)
+                  | ({2{pixel_tag == 2'd2}} & phase_bank2);
 
   // beat flags through input, tree, linear and gain stages
+  // The bank tag goes one-hot at the input register, so that each bank select is a single
+  // and-or gate behind a register, as the set select was.
+  logic [2:0] pixel_bank;
+
+  assign pixel_bank = {pixel_tag == 2'd2, pixel_tag == 2'd1, pixel_tag == 2'd0};
+
   logic in_valid;
   logic in_row_odd;
   logic in_first;
   logic in_last;
-  logic in_tag;
+  logic [2:0] in_tag;
   logic tree_valid;
   logic tree_first;
   logic tree_last;
-  logic tree_tag;
+  logic [2:0] tree_tag;
   logic tree_row_odd;
   logic linear_valid;
   logic linear_row_odd;
   logic linear_first;
   logic linear_last;
-  logic linear_tag;
+  logic [2:0] linear_tag;
   logic gain_valid;
   logic gain_first;
   logic gain_last;
-  logic gain_tag;
+  logic [2:0] gain_tag;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -179,7 +193,7 @@ module rdc_vst (
       in_row_odd <= pixel_row[0] ^ in_phase[1];
       in_first <= pixel_first;
       in_last <= pixel_last;
-      in_tag <= pixel_tag;
+      in_tag <= pixel_bank;
       tree_row_odd <= in_row_odd;
       tree_first <= in_first;
       tree_last <= in_last;
@@ -221,7 +235,7 @@ module rdc_vst (
 
     // tree: x * x and b * x in carry-save form, and c + black so that the next stage has one
     // 3:2 step ahead of its adder
-    assign tree_terms = channel_terms(in_tag, in_row_odd, 1'(p), channel_set0, channel_set1);
+    assign tree_terms = channel_terms(in_tag, in_row_odd, 1'(p), channel_bank0, channel_bank1, channel_bank2);
 
     // linear: t = x * x / 2^15 and w = b * x / 2^8 + c + black, each in one adder
     assign square = tree_square[31:0] + tree_square[63:32];
@@ -230,7 +244,7 @@ module rdc_vst (
     assign linear_carry = linear_step[63:32] | 32'(product_low[8]);
 
     // gain: a * t in carry-save form
-    assign gain_terms = channel_terms(linear_tag, linear_row_odd, 1'(p), channel_set0, channel_set1);
+    assign gain_terms = channel_terms(linear_tag, linear_row_odd, 1'(p), channel_bank0, channel_bank1, channel_bank2);
 
     always_ff @(posedge gated_clk) begin
       if (advance) begin
@@ -264,7 +278,9 @@ module rdc_vst (
     assign pixels[p] = pixel;
   end
 
-  assign gain_column_phase = gain_tag ? phase_set1[0] : phase_set0[0];
+  assign gain_column_phase = (gain_tag[0] & phase_bank0[0])
+                           | (gain_tag[1] & phase_bank1[0])
+                           | (gain_tag[2] & phase_bank2[0]);
   assign result = gain_column_phase ? {pixels[0], pixels[1]} : {pixels[1], pixels[0]};
 
   // output register and skid register
@@ -272,12 +288,12 @@ module rdc_vst (
   logic        out_valid;
   logic        out_first;
   logic        out_last;
-  logic        out_tag;
+  logic [2:0]  out_tag;
   logic        out_free;
   logic [31:0] skid_data;
   logic        skid_first;
   logic        skid_last;
-  logic        skid_tag;
+  logic [2:0]  skid_tag;
 
   assign out_free = ~out_valid | pix_ready;
 
@@ -326,11 +342,13 @@ module rdc_vst (
   end
 
   // pixel ceiling
-  // The ceiling is applied behind the output register, with the set of the beat that it holds,
+  // The ceiling is applied behind the output register, with the bank of the beat that it holds,
   // because the register's data pins have no slack left for a 16-bit compare.
   logic out_ceiling;
 
-  assign out_ceiling = out_tag ? ceiling_set1 : ceiling_set0;
+  assign out_ceiling = (out_tag[0] & ceiling_bank0)
+                     | (out_tag[1] & ceiling_bank1)
+                     | (out_tag[2] & ceiling_bank2);
   assign pix_out[15:0] = (out_ceiling && pix_data[15:0] == 16'hffff) ? 16'hfffe : pix_data[15:0];
   assign pix_out[31:16] = (out_ceiling && pix_data[31:16] == 16'hffff) ? 16'hfffe : pix_data[31:16];
 
@@ -342,12 +360,12 @@ module rdc_vst (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       stripe_close <= 1'b0;
-      stripe_close_tag <= 1'b0;
+      stripe_close_tag <= 2'd0;
     end
     else begin
       stripe_close <= pix_valid & pix_ready & out_last;
       if (pix_valid && pix_ready && out_last)
-        stripe_close_tag <= out_tag;
+        stripe_close_tag <= {out_tag[2], out_tag[1]};
     end
   end
 
