@@ -6,10 +6,10 @@ read_constraints
 set_dont_use $dont_use_cells
 
 # outline
-# The die is a 3:2 rectangle with a core margin of eight rows, sized from the synthesized
-# netlist for 53% utilization at the first placement: every cell with each flop counted as the
-# scan flop that will replace it, about 0.4% of the core in taps, and the macros. A core of an
-# even number of rows keeps the 3:2 die and both core edges on the site grid.
+# The outline is frozen with the RTL: the 3:2 die and the core margin of eight rows were sized
+# from the frozen netlist for 53% utilization at the first placement, counting every flop as the
+# scan flop that replaces it, about 0.4% of the core in taps, and the macros. A later netlist
+# keeps them, and its expected utilization is reported.
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -20,18 +20,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set margin 2.16
-set best {}
-for {set rows 100} {$rows <= 2000} {incr rows 2} {
-  set core_height [expr {round(270 * $rows) / 1000.0}]
-  set core_width [expr {round(1000 * (1.5 * ($core_height + 2 * $margin) - 2 * $margin)) / 1000.0}]
-  set utilization [expr {$area / ($core_width * $core_height) + 0.004}]
-  if {$best eq "" || abs($utilization - 0.53) < abs([lindex $best 0] - 0.53)} {
-    set best [list $utilization $core_width $core_height]
-  }
-}
-lassign $best utilization core_width core_height
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width 208.98
+set die_height 139.32
+set utilization [expr {$area / (($die_width - 2 * $margin) * ($die_height - 2 * $margin)) + 0.004}]
 puts [format "outline: cells and macros %.0f um2, die %.3f x %.3f um, %.1f%% expected at placement" \
   $area $die_width $die_height [expr {100 * $utilization}]]
 

@@ -51,8 +51,8 @@ result outline [expr {abs($ratio - 1.5) <= 0.005}] \
   [format "die %.2f x %.2f um, ratio %.3f (3:2)" $die_width $die_height $ratio]
 
 # utilization
-# Cells, taps and macros over the core. The die is sized for 53% at the first placement, and
-# repair may add a few points on top.
+# Cells, taps and macros over the core. The die was sized for 53% of the frozen netlist at the
+# first placement, and later RTL changes and repair may add a few points on top.
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
