@@ -86,7 +86,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R-15
      - A fabric reset between a frame header and its first stripe leaves the frame's set marked in use forever, since a set is freed only by its last stripe. A second such reset loses the other set, and the next configuration packet stalls the parser until a core reset.
      - high
-     - A set is in use only while it is current or a stripe with its tag is in the pipeline, so a frame without stripes never holds a set.
+     - No stripe holds a set. Each stripe holds one of three output banks from its page grant until its last beat, and a configuration packet never waits, so a frame without stripes holds nothing.
      - Bench run ``fabric_reset`` with two such resets in succession, followed by a frame that must decode.
    * - E-1
      - Each column swap adds a mux level at the ``in_x`` and ``result`` endpoints, and each swap select drives 32 mux inputs across the VST. Copied cells keep their synthesis sizes, and the plan has no repair step, against a worst setup slack of +29.6 ps in release 1.1.

@@ -247,8 +247,8 @@ Requests that meet
      - The read is served and the lane holds its word. A read that meets a write granted in the previous cycle waits one cycle.
    * - Reads of two lifting levels meet on one bank
      - Level 1 is served before level 2, and level 2 before level 3. Each level reads all its bands of one position in the same cycle or waits.
-   * - A configuration packet opens the next set while the other set is still in use
-     - The parser stalls on that packet until the last stripe with the other set's tag has left, then copies the current set and writes the packet. Stripes in flight keep their settings.
+   * - A configuration packet opens the next set while stripes decoded with the other set are still in the pipeline
+     - The parser copies the current set into the other set and writes the packet at once. Stripes in flight keep their output settings, which each took into its own output bank when its page was granted.
    * - A frame header without configuration
      - The frame decodes with the settings of the previous frame.
    * - A stripe header while neither page is free

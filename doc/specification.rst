@@ -251,12 +251,12 @@ Configuration sets
 
 The parser holds two configuration sets, each with every field of the four sections, the power-virus setting, the Bayer phase and the ceiling bit. One of them is the current set, used by the frame whose header was accepted last. Settings persist from frame to frame.
 
-- The first configuration packet after an accepted frame header (or after a reset) whose header passes its checks opens the next set: the parser waits until no stripe that uses the other set is still in the pipeline, copies the current set into the other set, and then writes the packet's section into the other set. Later configuration packets write into the other set directly.
+- The first configuration packet after an accepted frame header (or after a reset) whose header passes its checks opens the next set: the parser copies the current set into the other set at once and then writes the packet's section into the other set. Later configuration packets write into the other set directly.
 - A frame header that is accepted with the next set open makes the other set current. A rejected frame header leaves the next set open, so the packets after it write into the same set. A frame header without configuration packets keeps the current set, so the frame decodes with the previous frame's settings.
 - A frame header is accepted only when every section has been received since the last core reset or FIFO flush. A frame header with incomplete configuration is rejected and its frame is discarded, so a frame is never decoded with settings that were lost with a flushed FIFO.
-- A set is in use while it is current or while a stripe that carries its tag is in the pipeline, that is, from the stripe header until the stripe's last pixel beat has been accepted at the output. A frame that produces no stripe therefore never keeps a set in use.
+- When a stripe is granted its band-buffer page, it takes the next of three output banks in turn (0, 1, 2, 0 and so on) and loads it with the four channel words, the Bayer phase and the ceiling bit of its set. The bank is held from the grant until the stripe's last pixel beat has been accepted at the output. Two pages and one leaving stripe make at most three stripes in that span, so a bank is always free. The grant still waits for the next bank if it is held.
 
-Every stripe carries the one-bit tag of its frame's set. The parser gives each dispatched code-block the band shift and reconstruction offset of that set. The inverse VST, the black level, the Bayer phase and the ceiling bit use the set of the stripe that is leaving, so they switch on the first beat of the new frame (``pix_frame_start``). The power-virus setting of the current set applies as soon as it becomes current. The pipeline never drains at a frame boundary. The parser stalls only when a configuration packet opens the next set while the other set is still in use.
+The parser gives each dispatched code-block the band shift and reconstruction offset of its frame's set, which is the current set while the frame's code-blocks are dispatched. Every stripe then carries the two-bit index of its output bank through the band buffer, the lifting levels and the VST. The inverse VST, the black level, the Bayer phase and the ceiling bit come from that bank, so they switch on the first beat of the new frame (``pix_frame_start``), and a set can be opened and rewritten while stripes that were decoded with it are still leaving. The power-virus setting of the current set applies as soon as it becomes current. The parser never waits on a configuration packet, and the pipeline never drains at a frame boundary.
 
 Code-block coding
 =================
@@ -739,27 +739,30 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
    * - ``config_current``, ``config_opened``, ``config_complete``
      - 1, 1, 1
      - current set, next set opened, every section received
-   * - ``set_in_use``
-     - 2
-     - a stripe with that tag is in the pipeline
-   * - ``stripe_open``, ``stripe_close`` and their tags
+   * - ``stripe_open``, ``stripe_open_tag``
      - 1, 1
-     - stripe enters (parser) and leaves (VST, last beat accepted)
+     - pulse: a stripe has been granted its page, and its set
+   * - ``stripe_bank``, ``stripe_bank_free``
+     - 2, 1
+     - output bank that the next grant takes, and that bank is not held
+   * - ``stripe_close``, ``stripe_close_tag``
+     - 1, 2
+     - pulse: a stripe's last beat has been accepted (VST), and its bank
    * - ``shift_set0``, ``shift_set1``
      - 40
      - band shifts, 4 bits a band
    * - ``offset_set0``, ``offset_set1``
      - 160
      - reconstruction offsets, 16 bits a band
-   * - ``channel_set0``, ``channel_set1``
+   * - ``channel_bank0`` to ``channel_bank2``
      - 256
-     - channel k in bits 64k+63:64k, as in the configuration payload
-   * - ``phase_set0``, ``phase_set1``
+     - output bank's channel k in bits 64k+63:64k, as in the configuration payload
+   * - ``phase_bank0`` to ``phase_bank2``
      - 2
-     - Bayer phase, px in bit 0 and py in bit 1 (ECO 1)
-   * - ``ceiling_set0``, ``ceiling_set1``
+     - output bank's Bayer phase, px in bit 0 and py in bit 1
+   * - ``ceiling_bank0`` to ``ceiling_bank2``
      - 1
-     - ceiling bit r (ECO 2)
+     - output bank's ceiling bit r
    * - ``virus``
      - 1
      - power-virus setting of the current set
@@ -811,9 +814,9 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
    * - ``stripe_request``, ``stripe_grant``
      - 1
      - claim the next page for a new stripe
-   * - ``stripe_tag``, ``stripe_first``
-     - 1, 1
-     - set tag, first stripe of its frame
+   * - ``stripe_bank``, ``stripe_bank_free``, ``stripe_first``
+     - 2, 1, 1
+     - output bank of the stripe, the grant waits while it is held, first stripe of its frame
    * - ``stripe_page``
      - 1
      - page granted
@@ -828,8 +831,8 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
      - 2
      - per page: the bands of level L are complete
    * - ``page_tag``, ``page_first``
-     - 2, 2
-     - per page: tag and first-stripe flag of the stripe in it
+     - 4, 2
+     - per page: output bank (2 bits) and first-stripe flag of the stripe in it
    * - ``page_done``, ``page_done_page``
      - 1, 1
      - pulse: level L has read its last word of that page
@@ -856,8 +859,8 @@ Every unit is clocked by ``clk_core`` (the ingress write side by ``clk_fabric``,
      - 1, 1, 32
      - level 1 output, two samples (even column in bits 15:0)
    * - ``pixel_row``, ``pixel_first``, ``pixel_last``, ``pixel_tag``
-     - 3, 1, 1, 1
-     - stripe row, first beat of a frame, last beat of a stripe, set tag
+     - 3, 1, 1, 2
+     - stripe row, first beat of a frame, last beat of a stripe, output bank
 
 .. list-table:: Memory BIST bus (broadcast to every wrapper)
    :header-rows: 1
