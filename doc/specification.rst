@@ -593,7 +593,7 @@ Floorplan
 Outline
 -------
 
-The die is a 3:2 rectangle whose core holds the synthesized cells, each flop counted as the scan flop that replaces it, about 0.4% of taps and the 12 macros at 53% utilization, with a margin of eight rows around the core. ``flow/floorplan.tcl`` derives it from the netlist. For the 4-lane netlist of runs P-1 and B-3, which is the frozen RTL's (13,489 um2 of cells and macros), the die is 208.98 x 139.32 um and the core 204.66 x 135.0 um. The outline is frozen with the RTL.
+The die is a 3:2 rectangle whose core holds the synthesized cells, each flop counted as the scan flop that replaces it, about 0.4% of taps and the 12 macros at 53% utilization, with a margin of eight rows around the core. It was derived from the 4-lane netlist of runs P-1 and B-3 (13,489 um2 of cells and macros): the die is 208.98 x 139.32 um and the core 204.66 x 135.0 um. The outline is frozen with the RTL, and ``flow/floorplan.tcl`` keeps it for every later netlist.
 
 Compressed data enters on the west edge and pixels leave on the east edge. ``s_axis_*``, ``clk_fabric`` and ``rst_fabric_n`` are on the west edge, ``pix_*`` and ``stat_error`` on the east edge, ``test_*`` on the south edge, and ``clk_core`` and ``rst_core_n`` on the north edge over the band-buffer channel.
 
