@@ -2,7 +2,7 @@
 Spare cells
 ===========
 
-The base layers of the block carry a field of spare cells, so that a later fix can be made by changing metal and vias only. The spares are added to ECO 1's final database (``build/eco/bayer_phase/final.odb``) in free sites, with every existing cell locked, and the result is the spare database (``build/spares/final.odb``). Its function is that of ECO 1. The stage scripts are in ``eco/spares/``.
+The base layers of the block carry a field of spare cells, so that a later fix can be made by changing metal and vias only. The spares are added to the flow's final database (``build/rdc/final.odb``) in free sites, with every existing cell locked, and the result is the spare database (``build/spares/final.odb``), the one to tape out. Its function is that of the RTL. The stage scripts are in ``eco/spares/``.
 
 Clusters
 ========
@@ -94,19 +94,19 @@ Spare cells keep clear of the via stacks of the M5 straps. Every M5 strap drops 
 Stage
 =====
 
-``make spares`` runs the stage on ECO 1's final database:
+``make spares`` runs the stage on the flow's final database:
 
-1. ``eco/spares/spare_plan.py`` reads ECO 1's final DEF and the cell LEF and writes the placement of every spare and tie and the fill cells that they cover.
+1. ``eco/spares/spare_plan.py`` reads the final DEF and the cell LEF and writes the placement of every spare and tie and the fill cells that they cover.
 2. ``eco/spares/spares_place.tcl`` locks every existing cell, removes only the covered fill, places the spares and ties, connects each spare's inputs to its tie's output and sets ``dont_touch``.
-3. ``eco/spares/route.tcl`` routes the tie nets incrementally, with the signal nets whose M2 wires or via landings cross a spare, since the incremental router moves an old wire off a new pin only slowly (545 violations left after six iterations when those wires were kept). Clock wires and their via landings are kept out of like cells, so no clock net is routed again. Every other net keeps its wires unless the detailed router rips it up to clear a violation beside a cluster. The same script routes ECO 2.
+3. ``eco/spares/route.tcl`` routes the tie nets incrementally, with the signal nets whose M2 wires or via landings cross a spare, since the incremental router moves an old wire off a new pin only slowly (545 violations left after six iterations when those wires were kept). Clock wires and their via landings are kept out of like cells, so no clock net is routed again. Every other net keeps its wires unless the detailed router rips it up to clear a violation beside a cluster.
 4. ``eco/spares/finish.tcl`` fills the gaps that the spares left, writes the final database, DEF, netlist and parasitics, and ``make spares-gds`` streams the GDS.
 
 Targets
 =======
 
-``eco/spares/spare_coverage.py`` measures the field on the final DEF. It fails if a site of the standard-cell rows lies more than 25 um (Manhattan, from the site's centre to the cluster's centre) from every complete cluster, or if the spares and their ties exceed 2% of the cell area of ECO 1. A cluster is complete when it holds every kind of the table above. Its self-test (``make spare-coverage-selftest``) runs it on a generated field that passes, and on copies with one kind missing from one cluster, with a cluster taken out, and with the spares over 2%, each of which must fail.
+``eco/spares/spare_coverage.py`` measures the field on the final DEF. It fails if a site of the standard-cell rows lies more than 25 um (Manhattan, from the site's centre to the cluster's centre) from every complete cluster, or if the spares and their ties exceed 2% of the cell area of the database they are added to. A cluster is complete when it holds every kind of the table above. Its self-test (``make spare-coverage-selftest``) runs it on a generated field that passes, and on copies with one kind missing from one cluster, with a cluster taken out, and with the spares over 2%, each of which must fail.
 
-The sign-off of the spare database is ``signoff/rdc_spares.toml``, with the locked limits, the three modes, ECO 1's patched sources and resynthesized netlist, and a ``[frozen]`` table whose start is ECO 1's final database. It keeps ports, pins, pin order, outline, placement, clock tree and logic. The 108 spare flops are excepted by their names (``spare_*_SDFHx1_*``), because the logic and clock-tree items count every added register, even one whose clock pin is tied. The power and leakage that the spares add are taken from the sign-off's power report of each instance. In run B-15 the 2,268 spares and ties drew 8.63 uW at the power-virus workload at SS, all of it leakage, against 1.084 mW of leakage and 55.30 mW in all.
+The sign-off of the spare database is ``signoff/rdc_spares.toml``, with the locked limits, the three modes, the sources and their synthesis, and a ``[frozen]`` table whose start is the flow's final database. It keeps ports, pins, pin order, outline, placement, clock tree and logic. The 108 spare flops are excepted by their names (``spare_*_SDFHx1_*``), because the logic and clock-tree items count every added register, even one whose clock pin is tied. The power and leakage that the spares add are taken from the sign-off's power report of each instance. In run B-15 the 2,268 spares and ties drew 8.63 uW at the power-virus workload at SS, all of it leakage, against 1.084 mW of leakage and 55.30 mW in all.
 
 .. list-table:: Goals of the frozen check
    :header-rows: 1

@@ -193,3 +193,7 @@ Verification runs
      - ``signoff run signoff/rdc.toml --only design,bench,mutants``, and a probe of the parser's configuration-word index
      - mutants 29 of 30 and 19 of 20 caught; survivor 97 changes a value that nothing reads
      - :doc:`f8-parser-mutant`
+   * - F-9
+     - bench runs ``frames``, ``config_early`` and ``config_between`` before and after the output banks; ``signoff run signoff/rdc.toml --only lock,design,bench,coverage,mutants``
+     - stripe period with configuration at frame boundaries 2,256 and 1,151 cycles before, 1,135 after; 17 of 17 bench items, mutants 29 of 30 and 20 of 20
+     - :doc:`f9-config-period`
