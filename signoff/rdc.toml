@@ -75,3 +75,56 @@ reason = "fail bits are held once the run is done and captured by the TAP only w
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "each reset is sampled by its domain's two-stage synchroniser and acts synchronously"
+
+# Bayer phase, pixel ceiling and output banks, each broken in a copy of the RTL
+[[fault]]
+patch = "tests/faults/column_phase_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/row_phase_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_not_copied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_input_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_output_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_pixel_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_not_copied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_input_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_open_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_ring_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_other_set.patch"
+fails = "bench"

@@ -106,27 +106,55 @@ max = 0
 figure = "nets_rerouted"
 max = 3300
 
-# each phase bit and the phase term of the channel select, broken in the built copy of the patched RTL
+# Bayer phase, pixel ceiling and output banks, each broken in a copy of the RTL
 [[fault]]
-patch = "eco/bayer_phase/faults/column_phase_ignored.patch"
+patch = "tests/faults/column_phase_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/bayer_phase/faults/row_phase_ignored.patch"
+patch = "tests/faults/row_phase_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/bayer_phase/faults/phase_not_copied.patch"
+patch = "tests/faults/phase_not_copied.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/bayer_phase/faults/phase_input_set.patch"
+patch = "tests/faults/phase_input_set.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/bayer_phase/faults/phase_output_set.patch"
+patch = "tests/faults/phase_output_set.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/bayer_phase/faults/phase_pixel_order.patch"
+patch = "tests/faults/phase_pixel_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_not_copied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_input_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ceiling_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_open_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_ring_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_other_set.patch"
 fails = "bench"
