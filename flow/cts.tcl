@@ -527,12 +527,19 @@ proc branch_mean {gate} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# The copies are listed before any is rehung, because unload_chain destroys buffers that a list
+# of every instance taken up front would still hold.
+set copies {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *_far [$inst getName]]} {
+    lappend copies $inst
+  }
+}
+
 set register_mean [mean_clock_arrival clk_core slow]
 set index 0
-foreach copy [$block getInsts] {
-  if {![string match ICG* [[$copy getMaster] getName]] || ![regexp {^(.*)_far$} [$copy getName] -> original_name]} {
-    continue
-  }
+foreach copy $copies {
+  regexp {^(.*)_far$} [$copy getName] -> original_name
   set original [$block findInst $original_name]
   set copy_clock [$copy findITerm CLK]
   set old_feed [$copy_clock getNet]
