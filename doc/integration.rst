@@ -220,7 +220,7 @@ Memory BIST runs March C- on all 12 macros in parallel at ``clk_core`` and is dr
 #. Shift the register with bit 0 clear to drop the run request.
 #. Stop the two clocks, set ``test_mbist`` to 0, assert ``rst_core_n``, restart the clocks and hold ``rst_core_n`` for at least six ``clk_core`` cycles. A core reset is required after the mode, because BIST has overwritten every macro, the FIFO included.
 
-In the ``mbist`` mode the FIFO macro's write clock is switched to ``clk_core`` by a static clock mux, the core side serves no stream data, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low. ``test_mbist`` falling or a TAP reset during a run aborts it.
+In the ``mbist`` mode the FIFO macro's write clock is switched to ``clk_core`` by a static clock mux, the core side serves no stream data, and the fabric side fills the FIFO and then holds ``s_axis_tready`` low. ``test_mbist`` falling, a core reset or a TAP reset (by ``test_trst_n`` or by TMS into Test-Logic-Reset) during a run aborts it.
 
 Test pins
 ---------
