@@ -528,19 +528,34 @@ proc branch_mean {gate} {
 }
 
 # The copies are listed before any is rehung, because unload_chain destroys buffers that a list
-# of every instance taken up front would still hold.
+# of every instance taken up front would still hold. The tree builder may clone a copy under a
+# name with a prefix of its own, and a clone is balanced against the same unit gate.
 set copies {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *_far [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match *_far [$inst getName]]} {
     lappend copies $inst
+  } else {
+    lappend gates $inst
   }
 }
 
 set register_mean [mean_clock_arrival clk_core slow]
 set index 0
 foreach copy $copies {
-  regexp {^(.*)_far$} [$copy getName] -> original_name
-  set original [$block findInst $original_name]
+  set original NULL
+  foreach gate $gates {
+    set suffix "[$gate getName]_far"
+    if {[string range [$copy getName] end-[expr {[string length $suffix] - 1}] end] eq $suffix} {
+      set original $gate
+    }
+  }
+  if {$original eq "NULL"} {
+    error "no unit gate found for the copy [$copy getName]"
+  }
   set copy_clock [$copy findITerm CLK]
   set old_feed [$copy_clock getNet]
   set unit_tap [clock_arrival [pin_name [$original findITerm CLK]]]
