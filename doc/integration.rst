@@ -4,7 +4,7 @@ Integration notes
 
 Leverkusen-RDC is delivered to the camera SoC as one hard block, ``rdc``, a rectangle of 208.98 x 139.32 um in ASAP7. Its signals route on M1 to M7, and M8 and M9 carry only its own power grid, which the SoC feeds from 12 bumps on M9. Its pixel port on the east edge faces the ISP front end. What the ports do is specified in the Interface manual. This manual gives what the SoC needs to place, clock, reset, test and power the block.
 
-The block to tape out is release 1.2 (commit 05ccef6, run B-14, run record "B-14: ECO 1 signed off, release 1.2"), which is release 1.1 with ECO 1 (Bayer phase) made on its routed database; section ECO 1 gives everything that differs between the two. The figures here come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine") unless they name run B-14, and the pin and scan chain tables are release 1.2's. The sign-off runs and release runs of both passed every check. What is still open is listed under Known limits.
+The block to tape out is release 1.2 (commit 05ccef6, run B-14, run record "B-14: ECO 1 signed off, release 1.2"), which is release 1.1 with ECO 1 (Bayer phase) made on its routed database, until release 1.3 is signed off (section Release 1.3). The figures here come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine") unless they name run B-14, and the pin and scan chain tables are release 1.2's. The sign-off runs and release runs of both passed every check. What is still open is listed under Known limits.
 
 Views
 =====
@@ -334,17 +334,16 @@ ECO 1 adds the Bayer phase to the configuration and is made by script on release
 
 The ports, pins and their order, the outline, the macros and their places, the power grid and bump map, the clock tree, the resets, the modes and the test pins stay as they are, and the ``frozen`` check of run B-14 passed on each of them. The abstract (LEF) of release 1.2 is byte for byte release 1.1's. The power at the power-virus workload (55.3 mW at SS) and the static IR drop at 1.25 times it (VDD 1.36%, VSS 1.27%, with the same worst pins) are release 1.1's at that precision (run B-14).
 
-Spare cells and ECO 2 (pixel ceiling)
-=====================================
+Release 1.3
+===========
 
-The next release is to carry a field of spare cells in its base layers and ECO 2, the pixel ceiling, made on them in metal only (``build/spares/``, ``build/eco/pixel_ceiling/``, run record "B-15: spare field and ECO 2 (pixel ceiling) in metal only"). Neither is a release yet: release 1.3 needs a clean-checkout build and release runs of all four databases. What will differ for integration is this:
+Release 1.3 is laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks, on the same outline, grid and bump map, with a field of spare cells in its base layers (run B-16, run record "B-16: the block laid out anew with the output banks, and the spare field"). Its tape-out database is the spare database, ``build/spares/``, and ``make views`` writes its views into ``build/views/spares/``. Run B-16 has not yet finished, so no figure of release 1.3 is given here beyond the chains, which its scan stitching set. What differs for integration from release 1.2 is this:
 
-- Configuration section 3, word 0, bit 3 is the ceiling bit r. With r = 1 a pixel that would leave as 65,535 leaves as 65,534, with the set of the stripe that is leaving, and with r = 0 the pixels are release 1.2's bit for bit. Release 1.2 ignores the bit, so a stream that leaves it at 0 serves both.
-- Chain 4 gains the two ceiling registers after ``u_config.phases[1][1]`` and grows from 1,634 to 1,636 flops, so the longest chain takes 1,636 shift cycles. The chains' ends, clocks and polarity stay as they are.
-- ``pix_data[0]`` and ``pix_data[16]`` are now driven through the ceiling compare from the output register, the ceiling registers and ``out_tag``. Their worst clock-to-output paths at SS leave 179.2 ps and 117.8 ps of the port budget (run B-15, stage timing with extracted parasitics). ``make views`` writes ECO 2's timing views into ``build/views/ceiling/``; run B-15 did not write them, so the arcs are not yet compared with release 1.2's.
-- The base layers hold 2,268 spare and tie cells in 54 clusters (doc/eco_spares.rst), of which ECO 2 uses 29. The unused spare flops have their clock, data and scan pins tied low and are on no chain.
-
-The ports, pins and their order, the outline, the macros, the power grid and bump map, the clock tree apart from the two ceiling registers on the configuration sets' leaf, the resets and the modes stay as they are, as the ``frozen`` checks of ``signoff/rdc_spares.toml`` and ``signoff/rdc_ceiling.toml`` show.
+- Configuration section 3, word 0, bit 3 is the ceiling bit r. With r = 1 a pixel that would leave as 65,535 leaves as 65,534, with the setting of the stripe that is leaving, and with r = 0 the pixels are release 1.2's bit for bit. Release 1.2 ignores the bit, so a stream that leaves it at 0 serves both.
+- A configuration packet that opens the next set is taken at once. Release 1.2 held it until no stripe of the other set was left in the pipeline, which could stretch the stripe period past 1,150 cycles at a frame boundary. The pixels are the same.
+- ``pix_data`` is driven through the ceiling compare behind the output register, so its clock-to-output arcs include that compare.
+- The scan chains are longer: seven ``clk_core`` chains of 1,746 flops and the ``clk_fabric`` chain of 172, 12,394 flops in all, so the longest chain takes 1,746 shift cycles, 17.46 us at 100 MHz. The chains' ends, clocks and the rule for their polarity are unchanged.
+- The base layers hold spare cells in 54 clusters (doc/eco_spares.rst). The spare flops have their clock, data and scan pins tied low and are on no chain.
 
 Known limits
 ============

@@ -146,8 +146,16 @@ Implementation runs
      - 0
      - 0 (sign-off routing check, both)
      - 11,552 (sign-off cell area, both)
+   * - B-16
+     - the RTL with the output banks laid out anew on the frozen outline; the tree stage stopped twice in the far-gate loop and was fixed; in detailed route at the time of this table
+     - +19.2 (global route, SS)
+     - 0.0
+     - +12.0 (global route, FF)
+     - 0
+     - not reached
+     - 15,517 at placement (56%)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`, :doc:`b16-release`.
 
 ``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``, and those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``, and those of ``rdc_spares`` from run B-15.
 
