@@ -131,7 +131,7 @@ def main():
             cells.append((master, index))
     tie_width = round(sizes[TIE][0] * dbu)
 
-    def free_spot(y, width, centre_x):
+    def free_spot(y, width, centre_x, search):
         """Site-aligned x nearest centre_x where [x, x + width) meets no occupied span."""
         spans = occupied[y]
         lefts = [span[0] for span in spans]
@@ -139,8 +139,8 @@ def main():
         for row in rows[y]:
             start = row["x"]
             end = row["x"] + row["count"] * row["step"]
-            low = max(start, centre_x - SEARCH)
-            high = min(end, centre_x + SEARCH)
+            low = max(start, centre_x - search)
+            high = min(end, centre_x + search)
             if low >= high:
                 continue
             index = max(0, bisect.bisect_right(lefts, low) - 1)
@@ -176,17 +176,23 @@ def main():
     for cluster, (centre_x, centre_y) in enumerate(centres):
         centre_row = min(row_heights, key=lambda y: abs(y + height // 2 - centre_y))
         position = bisect.bisect_left(row_heights, centre_row)
-        near_rows = row_heights[max(0, position - ROW_REACH):position + ROW_REACH + 1]
         for master, index in cells:
             width = round(sizes[master][0] * dbu) + tie_width
             best = None
-            for y in near_rows:
-                spot = free_spot(y, width, centre_x)
-                if spot is None:
-                    continue
-                cost = spot[0] + abs(y + height // 2 - centre_y)
-                if best is None or cost < best[0]:
-                    best = (cost, spot[1], y)
+
+            # a crowded spot widens the search twice before the plan gives up
+            for scale in (1, 2, 4):
+                reach = ROW_REACH * scale
+                near_rows = row_heights[max(0, position - reach):position + reach + 1]
+                for y in near_rows:
+                    spot = free_spot(y, width, centre_x, SEARCH * scale)
+                    if spot is None:
+                        continue
+                    cost = spot[0] + abs(y + height // 2 - centre_y)
+                    if best is None or cost < best[0]:
+                        best = (cost, spot[1], y)
+                if best is not None:
+                    break
             if best is None:
                 sys.exit(f"cluster {cluster}: no free span for {master}")
             _, x, y = best
