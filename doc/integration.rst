@@ -337,7 +337,7 @@ The ports, pins and their order, the outline, the macros and their places, the p
 Release 1.3
 ===========
 
-Release 1.3 is laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks, on the same outline, grid and bump map, with a field of spare cells in its base layers (run B-16, run record "B-16: the block laid out anew with the output banks, and the spare field"). Its tape-out database is the spare database, ``build/spares/``, and ``make views`` writes its views into ``build/views/spares/``. Run B-16 has not yet finished, so no figure of release 1.3 is given here beyond the chains, which its scan stitching set. What differs for integration from release 1.2 is this:
+Release 1.3 is laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks, on the same outline, grid, bump map and pin positions, with a field of spare cells in its base layers (run B-16, run record "B-16: the block laid out anew with the output banks, and the spare field"). Its tape-out database is the spare database, ``build/spares/``, and ``make views`` writes its views into ``build/views/spares/``. Run B-16 has built the flow's database and run its sign-off, which failed (one setup endpoint 2.1 ps short at SS, and clock slew at seven parser pins), and the spare field is not yet placed, so no figure of release 1.3 is given here beyond the chains, which its scan stitching set, and the pin positions, which its tree database gives exactly as the table above. What differs for integration from release 1.2 is this:
 
 - Configuration section 3, word 0, bit 3 is the ceiling bit r. With r = 1 a pixel that would leave as 65,535 leaves as 65,534, with the setting of the stripe that is leaving, and with r = 0 the pixels are release 1.2's bit for bit. Release 1.2 ignores the bit, so a stream that leaves it at 0 serves both.
 - A configuration packet that opens the next set is taken at once. Release 1.2 held it until no stripe of the other set was left in the pipeline, which could stretch the stripe period past 1,150 cycles at a frame boundary. The pixels are the same.

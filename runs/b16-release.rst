@@ -15,7 +15,7 @@ All on a clean clone of ``main`` with an empty build folder, on 12 threads, whil
 1. ``make FLOW_THREADS=12 spares-gds`` (commit 3b9e66b and the flow commits below): synthesis, floorplan, grid, placement, clock tree, global and detailed route, ECO stage, finishing and GDS of the flow, then the spare plan, placement, route and finishing stages and the spare GDS.
 2. ``make -j 2 FLOW_THREADS=12 JOBS=6 SIGNOFF_ARGS=--record IR_RUN=B-16 SPARE_IR_RUN=B-16 signoff``: both sign-off runs side by side, each followed by the project's own checks.
 
-Step 1 is in its detailed route as this record is written; step 2 has not started.
+Step 1 built the flow's final database and stopped in the spare plan (section Spare field), before the flow's GDS, which ``make`` builds only for the flow's own targets. Step 2 was not run as planned. In its place, ``make FLOW_THREADS=12 JOBS=12 SIGNOFF_ARGS=--record IR_RUN=B-16 signoff-frozen`` (commit 8b26953) wrote the flow's GDS, signed off the flow's final database with ``signoff/rdc.toml`` and ran the project's own checks on it. Step 1 took 12,717 s from the tree stage's third attempt (13:05 to 16:37).
 
 Synthesis and floorplan
 =======================
@@ -47,18 +47,85 @@ The third attempt took 3,236 s and balanced the clone as well (``clone_1_u_parse
    groute slow: setup WNS 19.2 ps, TNS 0.0 ps, hold WNS 25.8 ps
    groute fast: setup WNS 275.3 ps, TNS 0.0 ps, hold WNS 12.0 ps
 
+Detailed route and ECO stage
+============================
+
+The detailed route took 6,204 s on 12 threads and ended with no violation, in ten passes:
+
+.. code-block:: text
+
+   violations  25,829  3,540  2,295  93  10  6  6  ...  0
+
+Pass 0 alone took 32 minutes (run B-3 on the earlier machine: 22,777 after pass 0). On the extracted routing the stage read setup +0.4 ps and hold +1.3 ps at SS, setup +285.5 ps and hold -1.1 ps at FF, with no pin over its slew or capacitance limit. The ECO stage found two hold endpoints and inserted two hold buffers.
+
+The ECO stage (1,476 s) then routed the two buffers with no violation (``eco: wires removed from 0 nets``, ``Number of violations = 0``), but on the new extraction one setup path lost 2.5 ps, and the finishing stage (280 s, 58% utilization) read:
+
+.. code-block:: text
+
+   final slow: setup WNS -2.1 ps, TNS -2.1 ps, hold WNS 19.9 ps
+   final fast: setup WNS 285.5 ps, TNS 0.0 ps, hold WNS 5.4 ps
+
+The one failing endpoint is ``lane_gen[3].u_lane.u_dequant.stage_zero[0]``, from ``lane_gen[1].u_lane.wr_bank[0]`` through the write arbitration of the band buffer, a path of 25 cells of which 23 are already SLVT, with 30 ps of clock uncertainty as the constraints give it. The stage repairs setup before the hold buffers are routed and does not look at setup again after their extraction.
+
 Spare field
 ===========
 
-Not yet run.
+``eco/spares/spare_plan.py`` stopped on the final DEF with ``cluster 50: no free span for SDFHx1_ASAP7_75t_L``: at 58% utilization no row within 20 rows and 15 um of that cluster's grid point had room for a spare flop and its tie. The plan now widens its search twice, to 40 rows and 30 um and then 80 rows and 60 um (commit d196ea9), and on this DEF it places 54 clusters of 2,268 cells, covering 1,789 fill cells, with 2,035 nets crossing a spare. The spare placement, route and finishing stages, the coverage check and the spare sign-off were not run.
 
 Sign-off
 ========
 
-Not yet run.
+``signoff run signoff/rdc.toml -j 12 --record`` on the flow's final database, inside ``make signoff-frozen`` (24 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        70 of 72 items passed, 589 s
+           fail setup/func/SS: -0.002089 ns (at least 0), lane_gen[1].u_lane.wr_bank[0]$_DFFE_PP_/QN to lane_gen[3].u_lane.u_dequant.stage_zero[0]$_DFFE_PP_/D; 1 of 25746 endpoints miss, by 0.002089 ns in all
+           fail setup/mbist/SS: -0.002089 ns (at least 0), ... 1 of 25749 endpoints miss
+   FAIL  clocks       30 of 33 items passed, 1081 s
+           fail slew/func/TT: 95.194 ps (at most 60), u_parser.loading_lane[0]$_SDFFE_PN0P_/CLK; 7 of 12445 pins over
+           (the same in shift and mbist)
+   SIGNOFF FAIL rdc (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Sign-off's setup figure is the finishing stage's to the picosecond. Every other check passed, among them bench 17 of 17, gatesim 24 of 24, equiv and rtl 6 of 6 each, coverage, mutants (29 of 30, 20 of 20), faults 13 of 13, crossings, electrical 19 of 19, LVS, DRC, routing (0 router violations), grid, IR and the four goals. ``lock`` was not applicable in the clean clone, which has no locked folder beside it; the limits file is the locked one (CI compares it). ``--record`` wrote the run's figures into ``runs/signoff.csv``, which now holds run B-16's ``rdc`` rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run B-10)
+     - Run B-16
+   * - Setup slack, SS
+     - +29.6 ps
+     - -2.1 ps (one endpoint)
+   * - Hold slack, FF
+     - +6.6 ps
+     - +5.4 ps
+   * - Clock slew at TT, port skew
+     - 51.1 ps, 20.3 ps
+     - 95.2 ps (7 pins over 60 ps), 28.7 ps
+   * - Cells in the final database, cell area
+     - 79,737, 11,359 um2
+     - 83,467, 12,017 um2 (58.2% of the core with the macros)
+   * - Wire length
+     - 606,155 um
+     - 664,912 um
+   * - Power, power-virus workload at SS
+     - 55.3 mW
+     - 57.2 mW (clock 10.7, sequential 14.0, combinational 7.3, macros 25.2, leakage 1.2 mW)
+   * - Static IR drop, sign-off analysis at the power-virus power
+     - 1.09% (VDD)
+     - 1.16%
+   * - Synthesized cells (sign-off's count), registers
+     - 75,086
+     - 77,593, 12,445
+
+The seven clock pins over the slew limit are ``u_parser`` registers; the driver was not traced before this record was written. The likeliest source is the tree builder's clone of u_parser's far gate (section Clock tree), whose output the stage padded with five leaf buffers.
 
 Open
 ====
 
-- The detailed route, the ECO stage, the spare field and both sign-off runs with the project's own checks have not finished.
+- The flow's database is not signed off: setup misses by 2.1 ps at one endpoint in the ``func`` and ``mbist`` modes at SS, and seven ``u_parser`` clock pins have a slew of up to 95.2 ps at TT against 60 ps. The setup miss needs a setup repair after the ECO stage's hold buffers are routed and extracted (a second pass of the ECO stage, or a flavour swap on the path that keeps every footprint); the clock slew needs the driver of those pins found and fixed in the tree stage.
+- The spare field has not been placed on this database, so the spare database, its coverage and its sign-off do not exist yet, and neither do release 1.3, its release runs, views and integration tables.
+- The project's own checks on this database (clock check, SLVT share, scan shift, four-state check, gate-level ``tap`` and ``mbist``, activity, IR notes) were still running when this record was written; their results are not given here.
 - A probe with a planted fault (every stripe on output bank 0) also failed the bench run ``core_reset`` with ``s_axis_tready high before the core side's flush request can have fallen`` at 3,640.9 ns. Whether that rule of the bench can also fire on the correct design with another cut point of the core reset was not analysed.

@@ -147,13 +147,13 @@ Implementation runs
      - 0 (sign-off routing check, both)
      - 11,552 (sign-off cell area, both)
    * - B-16
-     - the RTL with the output banks laid out anew on the frozen outline; the tree stage stopped twice in the far-gate loop and was fixed; in detailed route at the time of this table
-     - +19.2 (global route, SS)
-     - 0.0
-     - +12.0 (global route, FF)
+     - the RTL with the output banks laid out anew on the frozen outline, to GDS and full sign-off of the flow's database (the tree stage stopped twice and was fixed); SIGNOFF FAIL on one setup endpoint and clock slew at seven parser pins; spare field not placed
+     - -2.1 (SS, sign-off)
+     - -0.002
+     - +5.4 (FF, sign-off)
      - 0
-     - not reached
-     - 15,517 at placement (56%)
+     - 0 (router and sign-off routing check)
+     - 12,017 (sign-off cell area)
 
 Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`, :doc:`b16-release`.
 

@@ -8,39 +8,39 @@ The final layout of run B-10 (release 1.1), cells coloured by unit: the four lan
 
 ## Status
 
-The RTL now holds the Bayer phase (ECO 1) and the pixel ceiling (ECO 2), which earlier releases made as ECOs on a routed database, and output banks by which the parser takes a configuration packet that opens the next set at once: the stripe period then holds at 1,135 cycles with configuration packets at every frame boundary, where the parser's wait for the other set had given up to 2,256 (run record F-9, `runs/f9-config-period.rst`). This RTL is laid out anew from synthesis by run B-16 (`runs/b16-release.rst`) on a clean checkout, on the frozen outline, with the spare field added to its final database. Release 1.3 is to be that spare database once both sign-off runs pass; at the time of writing its layout has passed the clock tree and global route (setup +19.2 ps at SS, hold +25.8 ps at SS and +12.0 ps at FF, stage estimates after repair) and is in detailed route, and neither sign-off run has been made.
+The RTL now holds the Bayer phase (ECO 1) and the pixel ceiling (ECO 2), which earlier releases made as ECOs on a routed database, and output banks by which the parser takes a configuration packet that opens the next set at once: the stripe period then holds at 1,135 cycles with configuration packets at every frame boundary, where the parser's wait for the other set had given up to 2,256 (run record F-9, `runs/f9-config-period.rst`). This RTL is laid out anew from synthesis by run B-16 (`runs/b16-release.rst`) on a clean checkout, on the frozen outline, with the spare field added to its final database. Release 1.3 is to be that spare database once both sign-off runs pass; run B-16 has built the flow's final database and signed it off, and it reads `SIGNOFF FAIL rdc: 26 passed; failed: slack, clocks`: one endpoint misses setup by 2.1 ps at SS, and seven clock pins of the parser reach 95.2 ps of slew at TT against 60 ps. The spare field has not yet been placed on it.
 
 Until then, release 1.2 (commit 05ccef6, run B-14) is the last signed-off database. Its RTL has the Bayer phase but neither the ceiling nor the output banks, so it misses the stripe period when a configuration packet opens the set of a stripe that is still leaving. The section Earlier releases and their ECOs below says where the scripts of the earlier layouts run.
 
 ## Targets and results
 
-The third column is release 1.3's spare database, built by run B-16 from a clean checkout of commit b4c83cc, brought to commit 5e27b22 for two fixes of the tree stage (only the tree stage and later ran again), and the fourth gives release 1.1's figures from run B-10 (commit 0552541; run B-11 and release 1.2's run B-14 gave the same at the precision shown unless the row says otherwise).
+The third column is run B-16's build of the flow's final database, the base of release 1.3, from a clean checkout of commit b4c83cc, brought to commit 5e27b22 for two fixes of the tree stage (only the tree stage and later ran again), and signed off at commit 8b26953, and the fourth gives release 1.1's figures from run B-10 (commit 0552541; run B-11 and release 1.2's run B-14 gave the same at the precision shown unless the row says otherwise).
 
-| Target | Limit | Release 1.3 (run B-16) | Release 1.1 and 1.2 |
+| Target | Limit | Run B-16, flow's database | Release 1.1 and 1.2 |
 |---|---|---|---|
 | Stripe period, first pixel to first pixel, workload | at most 1,150 cycles | 1,137 cycles (4 lanes), bench run `test=workload` | 1,137 cycles (F-5) |
 | Stripe period with configuration packets at frame boundaries | at most 1,150 cycles | 1,135 cycles in both cases, worst of 8 start points (F-9) | 2,256 and 1,151 cycles on the same RTL without the output banks (F-9); not run on release 1.2 |
-| Bench runs on the RTL and on both netlists | all pass | not yet measured (run B-16 in progress) | 17 of 17, gatesim 24 of 24 |
+| Bench runs on the RTL and on both netlists | all pass | 17 of 17 on the RTL, gatesim 24 of 24 | 17 of 17, gatesim 24 of 24 |
 | RTL line and branch coverage | 90% | 99.4% lines, 96.7% branches (F-9) | 99.2%, 96.4% |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor holds a lane's clock gate open, which no output shows (F-9) | 29 of 30, 19 of 20 |
-| Faults planted in a copy | each caught | not yet measured (run B-16 in progress) | ECO 1: 6 of 6 (B-14) |
-| Power-virus workload | every macro and gate every cycle | not yet measured (run B-16 in progress) | 36,045 of 36,045 cycles (F-6) |
+| Faults planted in a copy | each caught | 13 of 13 (Bayer phase, ceiling, output banks) | ECO 1: 6 of 6 (B-14) |
+| Power-virus workload | every macro and gate every cycle | not yet measured on the final netlist | 36,045 of 36,045 cycles (F-6) |
 | Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500, the frozen outline | the same |
-| Utilization | 53% at the first placement of the frozen netlist | 54.8% expected, 56% placed, not yet measured (run B-16 in progress) | 54% placed, 56% routed |
-| Cells | at most 100,000 | 77,605 synthesized, not yet measured (run B-16 in progress) | 74,516 synthesized, 79,737 final |
-| SLVT share | at most 35% | not yet measured (run B-16 in progress) | 0.67% |
-| Setup slack, every mode and corner | not negative | not yet measured (run B-16 in progress) | +29.6 ps (SS) |
-| Hold slack, every mode and corner | not negative | not yet measured (run B-16 in progress) | +6.6 ps (FF) |
-| Slew and capacitance | Liberty and SDC limits | not yet measured (run B-16 in progress) | pass, 19 of 19 |
-| Clock slew, port-register skew | 60 ps at TT, 50 ps | not yet measured (run B-16 in progress) | 51.1 ps, 20.3 ps |
-| Core insertion delay and skew, every corner | at most 350 ps and 80 ps | not yet measured (run B-16 in progress) | 280.5 ps and 67.3 ps SS, 190.0 and 52.0 ps FF |
-| Static IR drop at 1.25 times power-virus power | at most 3% per rail | not yet measured (run B-16 in progress) | VDD 1.36%, VSS 1.27% |
-| Power, power-virus workload | reported | not yet measured (run B-16 in progress) | 55.3 mW at SS |
-| Routing, DRC, LVS, grid | no violation, no class beyond a stock block's, every pin on its net | not yet measured (run B-16 in progress) | pass |
-| Scan shift through every chain, final netlist | all chains | not yet measured (run B-16 in progress) | 8 chains, 11,578 flops (release 1.2: 11,582) |
-| No unknown control output after reset, `tap` and `mbist` on the final netlist | none; pass | not yet measured (run B-16 in progress) | none after 3,382 cycles; 12 of 12 |
-| Spare field: every site within 25 um of a complete cluster, area | all sites, at most 2% of the cells | not yet measured (run B-16 in progress) | release 1.2 has none (B-15: 24.87 um, 1.53%) |
-| Frozen check of the spare database against the flow's | cells added at most 2,310, none removed, moved or resized, nets rerouted at most 3,300 | not yet measured (run B-16 in progress) | - |
+| Utilization | 53% at the first placement of the frozen netlist | 54.8% expected, 56% placed, 58.2% routed | 54% placed, 56% routed |
+| Cells | at most 100,000 | 77,605 synthesized, 83,467 in the final database | 74,516 synthesized, 79,737 final |
+| SLVT share | at most 35% | not yet measured | 0.67% |
+| Setup slack, every mode and corner | not negative | **-2.1 ps** at one endpoint (`func` and `mbist` at SS): missed | +29.6 ps (SS) |
+| Hold slack, every mode and corner | not negative | +5.4 ps (FF) | +6.6 ps (FF) |
+| Slew and capacitance | Liberty and SDC limits | pass, 19 of 19 | pass, 19 of 19 |
+| Clock slew, port-register skew | 60 ps at TT, 50 ps | **95.2 ps** at 7 parser clock pins: missed; port skew 28.7 ps | 51.1 ps, 20.3 ps |
+| Core insertion delay and skew, every corner | at most 350 ps and 80 ps | not yet measured | 280.5 ps and 67.3 ps SS, 190.0 and 52.0 ps FF |
+| Static IR drop at 1.25 times power-virus power | at most 3% per rail | 1.16% at the power-virus power (sign-off analysis); the scaled figures are not yet made | VDD 1.36%, VSS 1.27% |
+| Power, power-virus workload | reported | 57.2 mW at SS | 55.3 mW at SS |
+| Routing, DRC, LVS, grid | no violation, no class beyond a stock block's, every pin on its net | pass (0 router violations, DRC, LVS and grid pass) | pass |
+| Scan shift through every chain, final netlist | all chains | not yet run; 8 chains, 12,394 flops stitched (longest 1,746) | 8 chains, 11,578 flops (release 1.2: 11,582) |
+| No unknown control output after reset, `tap` and `mbist` on the final netlist | none; pass | not yet run; gatesim `tap` and `mbist` pass in sign-off | none after 3,382 cycles; 12 of 12 |
+| Spare field: every site within 25 um of a complete cluster, area | all sites, at most 2% of the cells | not yet placed; the plan fits 54 clusters of 2,268 cells | release 1.2 has none (B-15: 24.87 um, 1.53%) |
+| Frozen check of the spare database against the flow's | cells added at most 2,310, none removed, moved or resized, nets rerouted at most 3,300 | not yet made | - |
 
 The power and IR figures, and the slack of every path through a macro, are estimates: the SRAM macros have only typical timing views and no power of their own beyond the stated figures. `runs/` records each run, and `runs/signoff.csv` holds the sign-off figures as written by `signoff run --record`.
 
