@@ -72,6 +72,10 @@ Spare field
 
 ``eco/spares/spare_plan.py`` stopped on the final DEF with ``cluster 50: no free span for SDFHx1_ASAP7_75t_L``: at 58% utilization no row within 20 rows and 15 um of that cluster's grid point had room for a spare flop and its tie. The plan now widens its search twice, to 40 rows and 30 um and then 80 rows and 60 um (commit d196ea9), and on this DEF it places 54 clusters of 2,268 cells, covering 1,789 fill cells, with 2,035 nets crossing a spare. The spare placement, route and finishing stages, the coverage check and the spare sign-off were not run.
 
+.. figure:: b16-units.png
+
+   The flow's final layout of run B-16, cells coloured by unit (``scripts/unit_map.tcl`` and ``scripts/unit_picture.py``). The configuration sets sit beside the parser at the west edge and the output banks south of the lifting engines, next to the VST, which is why u_config's gate got a far copy for 220 registers.
+
 Sign-off
 ========
 

@@ -2,9 +2,9 @@
 
 Leverkusen-RDC is the compressed raw-image decoder at the input of a camera SoC's ISP. The ISP writes sensor frames to DRAM in a visually lossless compressed form, and this block reads them back over a 64-bit AXI4-Stream port and restores linear Bayer raw at two 16-bit pixels per core cycle. It decodes code-block bit planes in four parallel lanes, rebuilds each 256 x 8 tile stripe with three levels of the reversible 5/3 inverse lifting, and applies a per-channel inverse variance-stabilizing curve and black level, with the sensor's Bayer phase and an optional pixel ceiling. The block is `rdc`, one flat partition in ASAP7 at 1.0 GHz with about 50,000 cells and 12 SRAM macros, and its base layers carry a field of spare cells for changes in metal only.
 
-![Final layout of run B-10, cells coloured by unit](runs/b10-units.png)
+![Final layout of run B-16, cells coloured by unit](runs/b16-units.png)
 
-The final layout of run B-10 (release 1.1), cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets south of the spine, the lifting engines east of it and the VST at the south-east corner. The macros are outlined and named.
+The flow's final layout of run B-16, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets beside the parser and their output banks south of the lifting engines, next to the VST at the south-east corner. The macros are outlined and named, and the ECO stage's two hold buffers are drawn large.
 
 ## Status
 
