@@ -9,7 +9,7 @@ proc unit_of {name} {
   if {[regexp {^spare_} $name]} {
     return "spare"
   }
-  if {[regexp {^(eco_|u_config\.phases)} $name]} {
+  if {[regexp {^eco_} $name]} {
     return "eco"
   }
   if {[regexp {^lane_gen\\?\[(\d+)\\?\]} $name -> lane]} {

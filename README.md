@@ -4,7 +4,7 @@ Leverkusen-RDC is the compressed raw-image decoder at the input of a camera SoC'
 
 ![Final layout of run B-16, cells coloured by unit](runs/b16-units.png)
 
-The flow's final layout of run B-16, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets beside the parser and their output banks south of the lifting engines, next to the VST at the south-east corner. The macros are outlined and named, and the ECO stage's two hold buffers are drawn large.
+The flow's final layout of run B-16, cells coloured by unit: the four lanes west of and below the band-buffer spine, the ingress FIFO and the parser at the west edge, the configuration sets beside the parser and their output banks south of the lifting engines, next to the VST at the south-east corner. The macros are outlined and named.
 
 ## Status
 
