@@ -131,5 +131,5 @@ Open
 
 - The flow's database is not signed off: setup misses by 2.1 ps at one endpoint in the ``func`` and ``mbist`` modes at SS, and seven ``u_parser`` clock pins have a slew of up to 95.2 ps at TT against 60 ps. The setup miss needs a setup repair after the ECO stage's hold buffers are routed and extracted (a second pass of the ECO stage, or a flavour swap on the path that keeps every footprint); the clock slew needs the driver of those pins found and fixed in the tree stage.
 - The spare field has not been placed on this database, so the spare database, its coverage and its sign-off do not exist yet, and neither do release 1.3, its release runs, views and integration tables.
-- The project's own checks on this database (clock check, SLVT share, scan shift, four-state check, gate-level ``tap`` and ``mbist``, activity, IR notes) were still running when this record was written; their results are not given here.
+- The project's own checks, from ``make signoff-frozen``: the SLVT share passes (1.29% of 83,467 cells) and the scan shift passes (8 chains, 12,394 flops, no mismatch), but the clock check fails 5 items at SS: skew 96.7 ps (limit 80 ps, from ``u_lift_l3.u_lines.u_macro/wclk`` to ``u_lift_l3.fetch_low_s[11]``, insertion 324.5 ps against 350 ps), and the trunks of the gates of lanes 1 and 2 and of lifting levels 2 and 3 at 157.1 to 170.7 ps (limit 150 ps). The four-state check, the gate-level ``tap`` and ``mbist`` runs, the activity count and the IR notes were still running when this record was written.
 - A probe with a planted fault (every stripe on output bank 0) also failed the bench run ``core_reset`` with ``s_axis_tready high before the core side's flush request can have fallen`` at 3,640.9 ns. Whether that rule of the bench can also fire on the correct design with another cut point of the core reset was not analysed.

@@ -8,7 +8,7 @@ The flow's final layout of run B-16, cells coloured by unit: the four lanes west
 
 ## Status
 
-The RTL now holds the Bayer phase (ECO 1) and the pixel ceiling (ECO 2), which earlier releases made as ECOs on a routed database, and output banks by which the parser takes a configuration packet that opens the next set at once: the stripe period then holds at 1,135 cycles with configuration packets at every frame boundary, where the parser's wait for the other set had given up to 2,256 (run record F-9, `runs/f9-config-period.rst`). This RTL is laid out anew from synthesis by run B-16 (`runs/b16-release.rst`) on a clean checkout, on the frozen outline, with the spare field added to its final database. Release 1.3 is to be that spare database once both sign-off runs pass; run B-16 has built the flow's final database and signed it off, and it reads `SIGNOFF FAIL rdc: 26 passed; failed: slack, clocks`: one endpoint misses setup by 2.1 ps at SS, and seven clock pins of the parser reach 95.2 ps of slew at TT against 60 ps. The spare field has not yet been placed on it.
+The RTL now holds the Bayer phase (ECO 1) and the pixel ceiling (ECO 2), which earlier releases made as ECOs on a routed database, and output banks by which the parser takes a configuration packet that opens the next set at once: the stripe period then holds at 1,135 cycles with configuration packets at every frame boundary, where the parser's wait for the other set had given up to 2,256 (run record F-9, `runs/f9-config-period.rst`). This RTL is laid out anew from synthesis by run B-16 (`runs/b16-release.rst`) on a clean checkout, on the frozen outline, with the spare field added to its final database. Release 1.3 is to be that spare database once both sign-off runs pass; run B-16 has built the flow's final database and signed it off, and it reads `SIGNOFF FAIL rdc: 26 passed; failed: slack, clocks`: one endpoint misses setup by 2.1 ps at SS, and seven clock pins of the parser reach 95.2 ps of slew at TT against 60 ps. The project's clock check misses too (skew 96.7 ps against 80 ps at SS, and four gate trunks over their 150 ps budget), so the tree needs another pass. The spare field has not yet been placed on it.
 
 Until then, release 1.2 (commit 05ccef6, run B-14) is the last signed-off database. Its RTL has the Bayer phase but neither the ceiling nor the output banks, so it misses the stripe period when a configuration packet opens the set of a stripe that is still leaving. The section Earlier releases and their ECOs below says where the scripts of the earlier layouts run.
 
@@ -28,16 +28,16 @@ The third column is run B-16's build of the flow's final database, the base of r
 | Die | at most 29,116 um2, aspect 1.49 to 1.51 | 208.98 x 139.32 um, 1.500, the frozen outline | the same |
 | Utilization | 53% at the first placement of the frozen netlist | 54.8% expected, 56% placed, 58.2% routed | 54% placed, 56% routed |
 | Cells | at most 100,000 | 77,605 synthesized, 83,467 in the final database | 74,516 synthesized, 79,737 final |
-| SLVT share | at most 35% | not yet measured | 0.67% |
+| SLVT share | at most 35% | 1.29% of 83,467 cells | 0.67% |
 | Setup slack, every mode and corner | not negative | **-2.1 ps** at one endpoint (`func` and `mbist` at SS): missed | +29.6 ps (SS) |
 | Hold slack, every mode and corner | not negative | +5.4 ps (FF) | +6.6 ps (FF) |
 | Slew and capacitance | Liberty and SDC limits | pass, 19 of 19 | pass, 19 of 19 |
 | Clock slew, port-register skew | 60 ps at TT, 50 ps | **95.2 ps** at 7 parser clock pins: missed; port skew 28.7 ps | 51.1 ps, 20.3 ps |
-| Core insertion delay and skew, every corner | at most 350 ps and 80 ps | not yet measured | 280.5 ps and 67.3 ps SS, 190.0 and 52.0 ps FF |
+| Core insertion delay and skew, every corner | at most 350 ps and 80 ps | 324.5 ps and **96.7 ps** at SS: skew missed, and four gate trunks at 157.1 to 170.7 ps against 150 ps | 280.5 ps and 67.3 ps SS, 190.0 and 52.0 ps FF |
 | Static IR drop at 1.25 times power-virus power | at most 3% per rail | 1.16% at the power-virus power (sign-off analysis); the scaled figures are not yet made | VDD 1.36%, VSS 1.27% |
 | Power, power-virus workload | reported | 57.2 mW at SS | 55.3 mW at SS |
 | Routing, DRC, LVS, grid | no violation, no class beyond a stock block's, every pin on its net | pass (0 router violations, DRC, LVS and grid pass) | pass |
-| Scan shift through every chain, final netlist | all chains | not yet run; 8 chains, 12,394 flops stitched (longest 1,746) | 8 chains, 11,578 flops (release 1.2: 11,582) |
+| Scan shift through every chain, final netlist | all chains | 8 chains, 12,394 flops (longest 1,746), no mismatch | 8 chains, 11,578 flops (release 1.2: 11,582) |
 | No unknown control output after reset, `tap` and `mbist` on the final netlist | none; pass | not yet run; gatesim `tap` and `mbist` pass in sign-off | none after 3,382 cycles; 12 of 12 |
 | Spare field: every site within 25 um of a complete cluster, area | all sites, at most 2% of the cells | not yet placed; the plan fits 54 clusters of 2,268 cells | release 1.2 has none (B-15: 24.87 um, 1.53%) |
 | Frozen check of the spare database against the flow's | cells added at most 2,310, none removed, moved or resized, nets rerouted at most 3,300 | not yet made | - |
