@@ -16,7 +16,7 @@ $(eval $(call stage_hash,route,$(FLOW_RUN)/6_1_groute.odb flow/route.tcl $(BACKE
 # router's last markers (ECO=repair, the default). ECO=reroute only routes those under the
 # markers, and ECO=off copies the routed database unchanged.
 ECO ?= repair
-$(eval $(call stage_hash,eco,$(FLOW_RUN)/6_route.odb flow/eco.tcl $(BACKEND_COMMON),$(ECO)))
+$(eval $(call stage_hash,eco,$(FLOW_RUN)/6_route.odb flow/eco.tcl flow/clock_eco.tcl $(BACKEND_COMMON),$(ECO)))
 $(eval $(call stage_hash,finish,$(FLOW_RUN)/7_eco.odb flow/finish.tcl $(BACKEND_COMMON)))
 $(eval $(call stage_hash,gds,$(FLOW_RUN)/final.def scripts/stream_gds.py flow/backend.mk))
 

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_eco.tcl
 
 read_db build/rdc/6_route.odb
 set ::clock_tree_built 1
@@ -88,61 +89,40 @@ if {$mode eq "off"} {
   exit
 }
 set repair [expr {$mode eq "repair"}]
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
-      incr misses
-    }
-  }
-}
-if {!$repair || $misses == 0} {
-  set repair 0
-  if {[dict size $leftovers] == 0} {
-    puts "eco: nothing to repair or route"
-    write_db build/rdc/7_eco.odb
-    exit
-  }
-}
 
-set changed_nets $leftovers
-if {$repair} {
-  # clock tree kept out of repair
-  # The tree's buffers, inverters and gates stay LVT and in place. Repair would otherwise resize
-  # them on data-path slack and reroute the clock nets.
-  set clock_cells 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal] || [string match ICG* $master]} {
-        if {![$inst isDoNotTouch]} {
-          $inst setDoNotTouch 1
-          incr clock_cells
-        }
+proc timing_misses {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+        incr misses
       }
     }
   }
-  puts "eco: $clock_cells clock-tree cells kept out of repair"
+  return $misses
+}
 
-  # cells and nets before repair
-  # A swap between the LVT and SLVT twins of a cell keeps its outline and pins, so the key of a
-  # cell leaves out the flavour.
-  proc cell_key {inst} {
-    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
-    return [list $footprint [$inst getLocation] [$inst getOrient]]
+# cells and nets before a round
+# A swap between the LVT and SLVT twins of a cell keeps its outline and pins, so the key of a
+# cell leaves out the flavour.
+proc cell_key {inst} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-  }
+  return [lsort $pins]
+}
+
+# One round: the clock tree corrections of flow/clock_eco.tcl (first round only), repair on the
+# present parasitics, legalization of new and resized cells, and the route of every changed net
+# and of those under the router's markers. Returns the number of changed nets.
+proc eco_round {round changed_nets repair with_clock} {
+  set block [ord::get_db_block]
+  set reports $::reports
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [cell_key $inst]
@@ -154,14 +134,42 @@ if {$repair} {
     }
   }
 
-  # repair
   remove_fillers
   global_route -start_incremental
-  repair_design
-  report_corners eco_design $reports/timing.txt
-  report_electrical eco_design $reports/7_eco_electrical.txt
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  set clock_changes 0
+  if {$with_clock} {
+    set clock_changes [clock_eco $reports/7_eco_clock.txt]
+    report_corners clock_eco $reports/timing.txt
+  }
+  if {$repair && ([timing_misses] > 0 || $clock_changes > 0)} {
+    # clock tree kept out of repair
+    # The tree's buffers, inverters and gates stay LVT and in place. Repair would otherwise
+    # resize them on data-path slack and reroute the clock nets.
+    set clock_cells 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] || [string match ICG* $master]} {
+          if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr clock_cells
+          }
+        }
+      }
+    }
+    puts "eco round $round: $clock_cells clock-tree cells kept out of repair"
+    repair_design
+    report_corners eco_design $reports/timing.txt
+    report_electrical eco_design $reports/7_eco_electrical.txt
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -hold -hold_margin 5
+    report_corners eco_repair $reports/timing.txt
+  }
 
   # legalization of new and resized cells
   # Every other cell is locked, so that the padding does not let detailed placement move cells
@@ -198,99 +206,129 @@ if {$repair} {
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && [dict exists $nets_before $name]
-        && [dict get $nets_before $name] ne [net_pins $net]} {
+    if {![$net isSpecial] && (![dict exists $nets_before $name]
+        || [dict get $nets_before $name] ne [net_pins $net])} {
       dict set changed_nets $name $net
     }
   }
-}
-if {!$repair} {
-  global_route -start_incremental
+
+  set rerouted 0
+  set clock_rerouted 0
+  dict for {name net} $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock_rerouted
+      }
+    }
+  }
+  puts "eco round $round: [dict size $changed_nets] nets changed, wires removed from $rerouted nets ($clock_rerouted clock nets)"
+  if {[dict size $changed_nets] == 0} {
+    return 0
+  }
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+  # clock nets' rule at their pins
+  # The tree stage gives every clock net a non-default rule (CTS_NDR_*) of twice the default
+  # spacing on M1 to M7. Routing from guides, the detailed router left clock access wires on M1
+  # and M2 at 27 nm from a rail, within the default 18 nm rule but not the rule's 36 nm, and did
+  # not count them. Reading the routed database back, it holds those wires to 36 nm: run B-9's
+  # routed database, routed again with no change at all, gave 180 markers (57 M1, 123 M2 metal
+  # spacing), every one between a clock net and VDD or VSS, which its later passes could not
+  # mend since the wires sit on the pins. Clock nets route on M4 to M7 and use M1 to M3 only to
+  # reach their pins, so for this route the rule's spacing on M1 to M3 is the layer's default;
+  # M4 to M7 keep twice the spacing, and the rule is restored once the route is done.
+  set tech [ord::get_db_tech]
+  set relaxed_rules {}
+  foreach rule [$block getNonDefaultRules] {
+    foreach name {M1 M2 M3} {
+      set layer [$tech findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+        lappend relaxed_rules [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+  puts "eco round $round: [llength $relaxed_rules] clock rule layers at default spacing on M1 to M3 for the route"
+
+  # routing
+  # A pin next to a changed cell can lose its last access point while its own net keeps its
+  # wires, and the router then stops with DRT-1231. Such a net loses its wires too, and the
+  # route starts again.
+  set drc_report $reports/7_eco_drc.rpt
+  if {$round > 1} {
+    set drc_report $reports/7_eco${round}_drc.rpt
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1
+    } result]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {$pins eq "" || $attempt == 3} {
+      error $result
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        puts "eco round $round: wires removed from [[$iterm getNet] getName] for $pin"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+  foreach entry $relaxed_rules {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
+  }
+  check_antennas -report_file $reports/7_eco_antennas.txt
+  return [dict size $changed_nets]
 }
 
-set rerouted 0
-set clock_rerouted 0
-dict for {name net} $changed_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_rerouted
+proc release_dont_touch {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
     }
   }
 }
-puts "eco: wires removed from $rerouted nets ($clock_rerouted clock nets)"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
-# clock nets' rule at their pins
-# The tree stage gives every clock net a non-default rule (CTS_NDR_*) of twice the default
-# spacing on M1 to M7. Routing from guides, the detailed router left clock access wires on M1
-# and M2 at 27 nm from a rail, within the default 18 nm rule but not the rule's 36 nm, and did
-# not count them. Reading the routed database back, it holds those wires to 36 nm: run B-9's
-# routed database, routed again with no change at all, gave 180 markers (57 M1, 123 M2 metal
-# spacing), every one between a clock net and VDD or VSS, which its later passes could not
-# mend since the wires sit on the pins. Clock nets route on M4 to M7 and use M1 to M3 only to
-# reach their pins, so for this route the rule's spacing on M1 to M3 is the layer's default;
-# M4 to M7 keep twice the spacing, and the rule is restored once the route is done.
-set tech [ord::get_db_tech]
-set relaxed_rules {}
-foreach rule [$block getNonDefaultRules] {
-  foreach name {M1 M2 M3} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
-      lappend relaxed_rules [list $layer_rule [$layer_rule getSpacing]]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
-puts "eco: [llength $relaxed_rules] clock rule layers at default spacing on M1 to M3 for the route"
-
-# routing
-# A pin next to a changed cell can lose its last access point while its own net keeps its
-# wires, and the router then stops with DRT-1231. Such a net loses its wires too, and the route
-# starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 6 -verbose 1
-  } result]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  if {$pins eq "" || $attempt == 3} {
-    error $result
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "eco: wires removed from [[$iterm getNet] getName] for $pin"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
-foreach entry $relaxed_rules {
-  lassign $entry layer_rule spacing
-  $layer_rule setSpacing $spacing
-}
-check_antennas -report_file $reports/7_eco_antennas.txt
-
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
+# first round: clock corrections and repair (ECO=repair), or the markers' nets alone (reroute)
+set routed [eco_round 1 $leftovers $repair $repair]
+release_dont_touch
 write_db build/rdc/7_eco.odb
+if {$routed == 0} {
+  puts "eco: nothing to repair or route"
+  exit
+}
 
 # timing on the new extraction
 read_routed_parasitics build/rdc/7_eco.odb build/rdc/7_eco.spef
 report_corners eco $reports/timing.txt
 report_electrical eco $reports/7_eco_electrical.txt
+
+# second round
+# The route of the first round's cells and nets changes the coupling of their neighbours. In run
+# B-16 the two hold buffers of the ECO stage, routed and extracted, took 2.5 ps from a setup path
+# at +0.4 ps, and the block went to sign-off at -2.1 ps. A miss on the new extraction is repaired
+# once more on that extraction and routed again.
+if {$repair && [timing_misses] > 0} {
+  eco_round 2 [dict create] 1 0
+  release_dont_touch
+  write_db build/rdc/7_eco.odb
+  read_routed_parasitics build/rdc/7_eco.odb build/rdc/7_eco.spef
+  report_corners eco2 $reports/timing.txt
+  report_electrical eco2 $reports/7_eco_electrical.txt
+}
