@@ -315,14 +315,20 @@ proc ce_move_far_registers {distance} {
 }
 
 # Rule 2: a gate whose clock pin arrives later than `limit` at SS is fed from higher up. The buffer
-# that drives the gate takes its input from the net above the next buffer up, so that this one
-# buffer's delay is skipped, or more buffers until the predicted arrival is at most `target`.
-# Every gate below the moved buffer then gets pad buffers between its output and its subtree,
-# `pad_delay` each, to give back the skipped delay, as far as its leaf (tap to deepest sink)
-# stays within `leaf_limit`; its registers so keep about their arrival. A buffer left without a
-# load is removed. Run B-16: the four gates over the budget hung below delay buffers of the tree
-# builder, and lifting level 1's and the VST's gates at 149.1 and 148.3 ps shared taps with them.
-proc ce_rehang_gates {limit target pad_delay leaf_limit} {
+# that drives the gate moves beside the driver of a net further up the chain and takes its input
+# there, so that the buffers in between are skipped and the long wire hangs on this buffer's own
+# output, not on a net that other branches share. In a first trial, which left the buffer in place
+# and hung the wire on the shared net, the extraction read lifting levels 2 and 3 at 151.4 ps
+# against 132.6 ps predicted, and lane 0, a sibling, rose from 144.8 to 151.2 ps.
+# The arrival after the move is predicted from the skipped arrivals and the change of wire length
+# at `wire_delay` ps per um; the first tap up the chain whose prediction is at most `target` is
+# taken. Every gate below the moved buffer then gets pad buffers between its output and its
+# subtree, `pad_delay` each, to give back the predicted gain, as far as its leaf (tap to deepest
+# sink) stays within `leaf_limit`, so that its registers keep about their arrival. A buffer left
+# without a load is removed. Run B-16: the four gates over the budget hung below delay buffers of
+# the tree builder, and lifting level 1's and the VST's gates at 149.1 and 148.3 ps shared taps
+# with them.
+proc ce_rehang_gates {limit target wire_delay pad_delay leaf_limit} {
   set block [ord::get_db_block]
   set gates {}
   foreach gate [$block getInsts] {
@@ -339,10 +345,20 @@ proc ce_rehang_gates {limit target pad_delay leaf_limit} {
       continue
     }
     set chain [ce_chain $clock]
+    if {[llength $chain] < 3} {
+      error "clock eco: [$gate getName] at [format %.1f $arrival] ps has no buffer above it to skip"
+    }
+    set first [lindex $chain 0 0]
+    set skipped [lindex $chain 1 0]
+    # wire before: from the skipped buffer to this one, and from this one to the gate
+    set wire_before [expr {[ce_distance [$skipped findITerm Y] [$first findITerm A]] \
+      + [ce_distance [$first findITerm Y] $clock]}]
     set chosen -1
     for {set k 2} {$k < [llength $chain]} {incr k} {
-      set saving [expr {[lindex $chain 1 1] - [lindex $chain $k 1]}]
-      if {$arrival - $saving <= $target} {
+      set tap_driver [[lindex $chain $k 0] findITerm Y]
+      set change [expr {[lindex $chain $k 1] - [lindex $chain 1 1] \
+        + $wire_delay * ([ce_distance $tap_driver $clock] - $wire_before)}]
+      if {$arrival + $change <= $target} {
         set chosen $k
         break
       }
@@ -350,7 +366,6 @@ proc ce_rehang_gates {limit target pad_delay leaf_limit} {
     if {$chosen < 0} {
       error "clock eco: [$gate getName] at [format %.1f $arrival] ps has no tap that brings it to $target ps"
     }
-    set first [lindex $chain 0 0]
     # leaf of each gate below the buffer, before the move
     set below {}
     foreach other [ce_gates_below $first] {
@@ -361,10 +376,14 @@ proc ce_rehang_gates {limit target pad_delay leaf_limit} {
       }
       lappend below [list $other [expr {$deepest - $output}]]
     }
-    set tap [[[lindex $chain $chosen 0] findITerm Y] getNet]
+    set tap_inst [lindex $chain $chosen 0]
+    set tap [[$tap_inst findITerm Y] getNet]
     set old [[$first findITerm A] getNet]
     [$first findITerm A] disconnect
     [$first findITerm A] connect $tap
+    lassign [$tap_inst getLocation] x y
+    $first setLocation $x $y
+    $first setPlacementStatus PLACED
     while {[llength [$old getITerms]] == 1} {
       set driver [ce_driver $old]
       if {$driver eq "NULL" || ![ce_clock_cell [$driver getInst]]} {
@@ -377,20 +396,18 @@ proc ce_rehang_gates {limit target pad_delay leaf_limit} {
       odb::dbNet_destroy $old
       set old $upstream
     }
-    puts [format "clock eco: %s at %.1f ps: %s now fed from %s, %.1f ps of buffers skipped" \
-      [$gate getName] $arrival [$first getName] [$tap getName] $saving]
+    puts [format "clock eco: %s at %.1f ps: %s moves beside %s and takes its output, predicted %.1f ps" \
+      [$gate getName] $arrival [$first getName] [$tap_inst getName] [expr {$arrival + $change}]]
     foreach entry $below {
       lassign $entry other leaf
-      set pads [expr {round($saving / $pad_delay)}]
+      set pads [expr {round(-$change / $pad_delay)}]
       set room [expr {int(floor(($leaf_limit - $leaf) / $pad_delay))}]
       set pads [expr {max(0, min($pads, $room))}]
       lassign [$other getLocation] x y
       for {set p 0} {$p < $pads} {incr p} {
         ce_pad clkbuf_trunk_${index}_pad_$p [$other findITerm GCLK] $x $y
       }
-      ce_update
-      puts [format "clock eco:   %s: clock pin now %.1f ps, leaf %.1f ps before, %d pad buffers" \
-        [$other getName] [ce_arrival [$other getName]/CLK slow] $leaf $pads]
+      puts [format "clock eco:   %s: leaf %.1f ps before, %d pad buffers" [$other getName] $leaf $pads]
       incr index
     }
   }
@@ -474,7 +491,7 @@ proc ce_split_slow_pins {slew_limit} {
   return $index
 }
 
-# All four, in the order that each one's arrivals are read after the one before.
+# All four rules, each on the arrivals that the ones before it leave.
 proc clock_eco {report_file} {
   # The tree stage marks the tree's buffers dont_touch, which forbids the edits below; the ECO
   # stage marks the tree again before its repair.
@@ -491,10 +508,15 @@ proc clock_eco {report_file} {
   }
   set before [ce_report before]
   set changes [ce_move_far_registers 30.0]
-  # 5 ps under the trunk budget of 150 ps; 10 ps under the leaf budget of 160 ps. A pad buffer
-  # (BUFx12f at a gate) took 15.5 to 17.6 ps at SS in run B-16.
-  incr changes [ce_rehang_gates 145.0 140.0 16.0 150.0]
+  # Gates over 145 ps go to 135 ps or less, 15 ps under the trunk budget of 150 ps; leaves stay
+  # 10 ps under their budget of 160 ps. A pad buffer (BUFx12f at a gate) took 15.5 to 17.6 ps at SS
+  # in run B-16, and a long clock wire there about 0.2 ps per um on a BUFx16f's input (80 um from
+  # clkbuf_1_0__f_clk_core to clkbuf_leaf_5_clk_core, 17 ps) and 0.5 on its output with the slew
+  # it costs (the first trial's 18.8 ps on 39 um); 0.4 is taken.
+  # Macros are judged before any gate moves, on extracted arrivals alone: after a move, the moved
+  # nets have no parasitics until the stage extracts again, and their registers read early.
   incr changes [ce_pad_early_macros]
+  incr changes [ce_rehang_gates 145.0 135.0 0.4 16.0 150.0]
   # SS reads about 7% above TT, where the clock slew limit of 60 ps applies.
   incr changes [ce_split_slow_pins 50.0]
   set after [ce_report after]
