@@ -2,7 +2,7 @@
 Spare cells
 ===========
 
-The base layers of the block carry a field of spare cells, so that a later fix can be made by changing metal and vias only. The spares are added to the flow's final database (``build/rdc/final.odb``) in free sites, with every existing cell locked, and the result is the spare database (``build/spares/final.odb``), the one to tape out. Its function is that of the RTL. The stage scripts are in ``eco/spares/``.
+A field of spare cells in the base layers lets a later fix be made by changing metal and vias only. The spare stage adds the spares to the flow's final database (``build/rdc/final.odb``) in free sites, with every existing cell locked, and the result is the spare database (``build/spares/final.odb``). Its function is that of the RTL. The stage scripts are in ``eco/spares/``. The field was built on release 1.2's database (run B-15); it has not been built on the layout of the RTL with the output banks, and release 1.3, which is the flow's final database, carries none.
 
 Clusters
 ========

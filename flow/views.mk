@@ -16,13 +16,9 @@ VIEWS := $(VIEWS_OUT)/rdc.lef $(VIEWS_OUT)/rdc.v $(VIEWS_OUT)/rdc.gds \
 
 views: $(VIEWS)
 
-# From the flow's files, make views also writes those of the spare database, the one to tape
-# out, into $(VIEWS_OUT)/spares, building it first where it is out of date.
+# make views-spares writes the views of a spare database into $(VIEWS_OUT)/spares, building it
+# first where it is out of date. The release is the flow's database, so make views leaves it out.
 SPARE_VIEWS_SOURCE := build/spares
-
-ifeq ($(VIEWS_SOURCE),$(FLOW_RUN))
-views: views-spares
-endif
 
 views-spares: $(SPARE_VIEWS_SOURCE)/final.gds
 	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(SPARE_VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT)/spares

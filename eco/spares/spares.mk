@@ -83,9 +83,9 @@ $(SPARE_BUILD)/scan_chains.csv: $(FLOW_RUN)/scan_chains.csv
 gds-xor:
 	$(PYTHON) scripts/gds_xor.py $(GDS_FIRST) $(GDS_SECOND) --threads $(FLOW_THREADS)
 
-# both databases
-# With make -j 2 the two sign-off runs go side by side. The cell models that both runs' own checks
-# simulate with are built first, once.
-signoff: signoff-frozen signoff-spares
+# The release is the flow's final database: make signoff signs it off. The spare field is signed off
+# on its own with make signoff-spares, and with make -j 2 signoff signoff-spares the two runs go side
+# by side. The cell models that both runs' own checks simulate with are built first, once.
+signoff: signoff-frozen
 
 signoff-frozen signoff-spares: $(SCAN_MODELS)
