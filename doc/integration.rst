@@ -4,7 +4,7 @@ Integration notes
 
 Leverkusen-RDC is delivered to the camera SoC as one hard block, ``rdc``, a rectangle of 208.98 x 139.32 um in ASAP7. Its signals route on M1 to M7, and M8 and M9 carry only its own power grid, which the SoC feeds from 12 bumps on M9. Its pixel port on the east edge faces the ISP front end. What the ports do is specified in the Interface manual. This manual gives what the SoC needs to place, clock, reset, test and power the block.
 
-The block to tape out is release 1.2 (commit 05ccef6, run B-14, run record "B-14: ECO 1 signed off, release 1.2"), which is release 1.1 with ECO 1 (Bayer phase) made on its routed database, until release 1.3 is signed off (section Release 1.3). The figures here come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine") unless they name run B-14, and the pin and scan chain tables are release 1.2's. The sign-off runs and release runs of both passed every check. What is still open is listed under Known limits.
+The block to tape out is release 1.3 (run B-17, run record "B-17: clock tree corrections and a second repair round on B-16"), laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks (section Release 1.3). The figures in the sections before it come from run B-11 (commit fe9cbf2, release 1.1, run record "B-11: release 1.1, the ECO stage's build again on a new machine") unless they name run B-14 or run B-17, and the pin and scan chain tables are release 1.2's; the section Release 1.3 says what differs. The views of release 1.3 have not been written yet, so its timing arcs, latencies and SPEF are not given here. What is still open is listed under Known limits.
 
 Views
 =====
@@ -337,16 +337,18 @@ The ports, pins and their order, the outline, the macros and their places, the p
 Release 1.3
 ===========
 
-Release 1.3 is laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks, on the same outline, grid, bump map and pin positions, with a field of spare cells in its base layers (run B-16, run record "B-16: the block laid out anew with the output banks, and the spare field"). Its tape-out database is the spare database, ``build/spares/``, and ``make views`` writes its views into ``build/views/spares/``. Run B-16 has built the flow's database and run its sign-off, which failed (one setup endpoint 2.1 ps short at SS, and clock slew at seven parser pins), and the spare field is not yet placed, so no figure of release 1.3 is given here beyond the chains, which its scan stitching set, and the pin positions, which its tree database gives exactly as the table above. What differs for integration from release 1.2 is this:
+Release 1.3 is laid out anew from RTL that holds the Bayer phase, the pixel ceiling and the output banks, on the same outline, grid, bump map and pin positions (run B-16, run record "B-16: the block laid out anew with the output banks, and the spare field", then run B-17, run record "B-17: clock tree corrections and a second repair round on B-16"). Its tape-out database is the flow's final database, ``build/rdc/``, and it carries no spare field. Run B-17's sign-off of it reads ``SIGNOFF PASS rdc: 28 passed``: setup +5.5 ps at SS and hold +5.1 ps at FF in every mode, clock slew at most 44.0 ps at TT, port-register skew 22.8 ps, and the mean ``clk_core`` arrival at the port registers 273.4 ps at SS, 210.4 ps at TT and 175.8 ps at FF. The project's clock check gives an insertion delay of 313.4 ps and a skew of 72.3 ps at SS, and 208.1 ps and 57.9 ps at FF. Power at the power-virus workload is 57.3 mW at SS, and the static IR drop at 1.25 times it is VDD 1.45% and VSS 1.19%. ``make views`` has not been run on it, so no timing view, latency table or arc comparison of release 1.3 is given here. What differs for integration from release 1.2 is this:
 
 - Configuration section 3, word 0, bit 3 is the ceiling bit r. With r = 1 a pixel that would leave as 65,535 leaves as 65,534, with the setting of the stripe that is leaving, and with r = 0 the pixels are release 1.2's bit for bit. Release 1.2 ignores the bit, so a stream that leaves it at 0 serves both.
 - A configuration packet that opens the next set is taken at once. Release 1.2 held it until no stripe of the other set was left in the pipeline, which could stretch the stripe period past 1,150 cycles at a frame boundary. The pixels are the same.
 - ``pix_data`` is driven through the ceiling compare behind the output register, so its clock-to-output arcs include that compare.
 - The scan chains are longer: seven ``clk_core`` chains of 1,746 flops and the ``clk_fabric`` chain of 172, 12,394 flops in all, so the longest chain takes 1,746 shift cycles, 17.46 us at 100 MHz. The chains' ends, clocks and the rule for their polarity are unchanged.
-- The base layers hold spare cells in 54 clusters (doc/eco_spares.rst). The spare flops have their clock, data and scan pins tied low and are on no chain.
+- The base layers hold no spare cells; release 1.2 had none either.
 
 Known limits
 ============
+
+Release 1.3's database (run B-17) reads SIGNOFF PASS and the project's own checks pass on it: the clock check, the SLVT share, the scan shift, the four-state check, the gate-level ``tap`` and ``mbist`` runs and the power-virus activity count. Its release run, ``signoff run signoff/rdc.toml --release`` at commit a209bb5, reads ``SIGNOFF PASS rdc: 30 passed``. Its views have not been written.
 
 Run B-14 went from a clean checkout to SIGNOFF PASS for both the frozen database and the ECO database, and both release runs passed. Run B-11 went from a clean checkout to SIGNOFF PASS, and its release run passed too. Its views carry no timing, slew or layout miss, and the project's own clock check passes every item (insertion 280.5 ps and skew 67.3 ps at SS, every trunk at 148.0 ps or less). Its ECO stage added one hold buffer on ``test_si[7]`` and routed it and the detailed router's last leftover clock net, and the ECO router's own report holds no marker. Release 1.0 (run B-9, commit 7ac6403) was built with the ECO stage off and lacks that buffer; its views are replaced by those of release 1.1.
 

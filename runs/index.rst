@@ -154,10 +154,18 @@ Implementation runs
      - 0
      - 0 (router and sign-off routing check)
      - 12,017 (sign-off cell area)
+   * - B-17
+     - ECO stage again on B-16's routed database with clock tree corrections (six registers moved, six gates fed higher up with pad buffers, four macro pads, one buffer for six TAP registers) and a second repair round (118 and 106 hold buffers); finishing stage; SIGNOFF PASS, release 1.3
+     - +5.5 (SS, sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 12,037 (sign-off cell area)
 
-Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`, :doc:`b16-release`.
+Records: :doc:`p1-first-placement`, :doc:`b1-first-clock-tree-and-route`, :doc:`b2-first-detailed-route`, :doc:`b3-first-full-pass`, :doc:`b4-closure-pass`, :doc:`b5-macro-leaf-balance`, :doc:`b6-spine-crossing`, :doc:`b7-register-trim`, :doc:`b8-far-gates`, :doc:`b9-release`, :doc:`b10-eco`, :doc:`b11-release`, :doc:`b12-eco1`, :doc:`b13-eco1-patch`, :doc:`b14-eco1-release`, :doc:`b15-spares-eco2`, :doc:`b16-release`, :doc:`b17-clock-eco`.
 
-``signoff.csv`` holds the main figures of run B-10's sign-off run, which run B-11 wrote again unchanged, written by ``signoff run signoff/rdc.toml --record``, and those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``, and those of ``rdc_spares`` from run B-15.
+``signoff.csv`` holds the main figures of run B-17's sign-off run of ``rdc`` (release 1.3), written by ``signoff run signoff/rdc.toml --record``, those of ``rdc_bayer`` from run B-14, written by ``signoff run signoff/rdc_bayer.toml --record``, and those of ``rdc_spares`` from run B-15.
 
 Verification runs
 =================

@@ -1,19 +1,19 @@
 name,figure,value
 rdc,bench_stripe_cycles,1137
-rdc,cell_area_um2,12017.4
+rdc,cell_area_um2,12037.2
 rdc,core_area_um2,27629.1
 rdc,die_area_um2,29115.1
 rdc,die_aspect,1.5
 rdc,excepted_endpoints,210
 rdc,exceptions,41
-rdc,hold_slack_ns,0.005442
+rdc,hold_slack_ns,0.005063
 rdc,max_delays_ns,1
 rdc,period_ns,1
-rdc,power_mw,57.229
-rdc,setup_slack_ns,-0.002089
+rdc,power_mw,57.3133
+rdc,setup_slack_ns,0.005458
 rdc,synth_cells,77593
 rdc,timed_endpoints,77402
-rdc,wire_length_um,664912
+rdc,wire_length_um,665219
 rdc_bayer,bench_stripe_cycles,1137
 rdc_bayer,cell_area_um2,11378.3
 rdc_bayer,core_area_um2,27629.1
