@@ -10,7 +10,7 @@ The final layout of run B-17, release 1.3, cells coloured by unit: the four lane
 
 Release 1.3 is signed off: the final database of run B-17 (`runs/b17-clock-eco.rst`) reads `SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, and the project's own checks pass on it. It is the one to tape out. Its RTL holds the Bayer phase (ECO 1) and the pixel ceiling (ECO 2), which earlier releases made as ECOs on a routed database, and output banks by which the parser takes a configuration packet that opens the next set at once: the stripe period then holds at 1,135 cycles with configuration packets at every frame boundary, where the parser's wait for the other set had given up to 2,256 (run record F-9, `runs/f9-config-period.rst`).
 
-Run B-16 (`runs/b16-release.rst`) laid this RTL out anew from synthesis on a clean checkout, on the frozen outline, and its database missed setup by 2.1 ps at one endpoint and the clock slew limit at seven register clock pins; the project's clock check missed the skew and four gate trunk budgets. Run B-17 ran the ECO stage again on B-16's routed database, now with corrections of the clock tree on the extracted routing (`flow/clock_eco.tcl`) and a second repair round, and then the finishing stage. Release 1.3 carries no spare field (section Spare cells). Its release run, `signoff run signoff/rdc.toml --release` in a clean worktree of commit a209bb5 on the same build folder, reads `SIGNOFF PASS rdc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `lock` passed there.
+Run B-16 (`runs/b16-release.rst`) laid this RTL out anew from synthesis on a clean checkout, on the frozen outline, and its database missed setup by 2.1 ps at one endpoint and the clock slew limit at seven register clock pins; the project's clock check missed the skew and four gate trunk budgets. Run B-17 ran the ECO stage again on B-16's routed database, now with corrections of the clock tree on the extracted routing (`flow/clock_eco.tcl`) and a second repair round, and then the finishing stage. Release 1.3 carries no spare field (section Spare cells). Its release run, `signoff run signoff/rdc.toml --release` in a clean worktree of commit a209bb5 on the same build folder, reads `SIGNOFF PASS rdc: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `lock` passed there. Its hand-off views (`make views`) have not been written yet.
 
 Release 1.2 (commit 05ccef6, run B-14) was the last signed-off database before it. Its RTL has the Bayer phase but neither the ceiling nor the output banks, so it misses the stripe period when a configuration packet opens the set of a stripe that is still leaving. The section Earlier releases and their ECOs below says where the scripts of the earlier layouts run.
 
